@@ -313,21 +313,22 @@ module fme_in #(
       .gclk    (ctx_clk)
     );
 
+    // The gate alone holds the context. An enable term on each of its 480 flops made one net of the capture
+    // decode, which missed setup at SS. A load during reset is harmless, because no context is read before
+    // the first capture after it.
     always_ff @(posedge ctx_clk) begin
-      if (capture) begin
-        bank <= mb_bank;
-        mode <= mb_bank ? mode1 : mode0;
-        rnd <= mb_bank ? rnd1 : rnd0;
-        buffer <= event_buffer;
-        slot <= event_slot;
-        mv_x <= stage_mv_x;
-        mv_y <= stage_mv_y;
-        pred_x <= stage_pred_x;
-        pred_y <= stage_pred_y;
-        col <= stage_col;
-        row <= stage_row;
-        clamp <= stage_clamp;
-      end
+      bank <= mb_bank;
+      mode <= mb_bank ? mode1 : mode0;
+      rnd <= mb_bank ? rnd1 : rnd0;
+      buffer <= event_buffer;
+      slot <= event_slot;
+      mv_x <= stage_mv_x;
+      mv_y <= stage_mv_y;
+      pred_x <= stage_pred_x;
+      pred_y <= stage_pred_y;
+      col <= stage_col;
+      row <= stage_row;
+      clamp <= stage_clamp;
     end
 
     assign ctx_bank[index] = bank;

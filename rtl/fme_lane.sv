@@ -196,7 +196,7 @@ module fme_lane #(
   assign out_valid = valid_q[4];
 
   // Tag and control pipelines
-  logic [TAG_W-1:0] tag_q [5];
+  logic [4:0][TAG_W-1:0] tag_q;
   control_t         control_q [4];
 
   always_ff @(posedge gclk) begin
@@ -252,8 +252,8 @@ module fme_lane #(
   end
 
   // Stage 1 registers
-  logic [15:0] v_sum_q [12];
-  logic [15:0] v_carry_q [12];
+  logic [11:0][15:0] v_sum_q;
+  logic [11:0][15:0] v_carry_q;
 
   always_ff @(posedge gclk) begin
     for (int col = 0; col < 12; col++) begin
@@ -308,7 +308,7 @@ module fme_lane #(
   end
 
   // Stage 2 registers
-  logic [12:0] column_q [11];
+  logic [10:0][12:0] column_q;
 
   always_ff @(posedge gclk) begin
     for (int col = 0; col < 11; col++) begin
@@ -336,8 +336,8 @@ module fme_lane #(
   end
 
   // Stage 3 registers
-  logic [16:0] h_sum_q [8];
-  logic [16:0] h_carry_q [8];
+  logic [7:0][16:0] h_sum_q;
+  logic [7:0][16:0] h_carry_q;
 
   always_ff @(posedge gclk) begin
     for (int x = 0; x < 8; x++) begin

@@ -85,7 +85,7 @@ module fme_satd #(
   end
 
   // Stage 1 registers
-  logic [9:0] pair_q [8];
+  logic [7:0][9:0] pair_q;
   logic [1:0] diff_pos;
   logic       diff_last;
 
@@ -147,11 +147,11 @@ module fme_satd #(
     .gclk    (high_gclk)
   );
 
-  logic [10:0] held [8];
-  logic [11:0] low_sum [8];
-  logic [11:0] low_diff [8];
-  logic [11:0] high_sum [8];
-  logic [11:0] high_diff [8];
+  logic [7:0][10:0] held;
+  logic [7:0][11:0] low_sum;
+  logic [7:0][11:0] low_diff;
+  logic [7:0][11:0] high_sum;
+  logic [7:0][11:0] high_diff;
   logic [11:0] col_sum [8];
   logic [11:0] col_diff [8];
 
@@ -226,7 +226,7 @@ module fme_satd #(
   end
 
   // Stage 3 registers
-  logic [11:0] column_max_q [8];
+  logic [7:0][11:0] column_max_q;
   logic        max_last;
 
   always_ff @(posedge gclk) begin
