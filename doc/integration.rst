@@ -138,6 +138,13 @@ averaged 328 ps at SS, the latest SRAM clock pin was at 437 ps, and the port reg
 ``scan_en`` high. Every scan flop has an inverted output only, so a bit that enters a chain of
 L flops leaves it after L shift cycles, inverted when L is odd.
 
+In shift mode the scan ports have 30% of the 10 ns period outside the block, each way. In
+functional mode ``scan_in`` reaches only SI pins that ``scan_en`` turns off, and ``scan_out``
+shows the last flop of its chain, but the functional constraints still budget them so that no
+port is left unconstrained: 0.3 ns outside the block for chains 0 to 15, on ``clk``, and 1.2 ns
+for chain 16, on ``cfg_clk``, counted from the mean clock arrival at the registers. The chip
+holds these ports to those budgets, or ties ``scan_in`` and leaves ``scan_out`` unread there.
+
 .. list-table:: Scan chains
    :header-rows: 1
    :widths: 25 25 50

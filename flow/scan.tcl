@@ -26,7 +26,7 @@ foreach entry [lsort -dictionary -index 0 $flops] {
   }
   if {$scan_count % 16 == 0} {
     set tie_name scan_tie_[expr {$scan_count / 16}]
-    set tie_net [odb::dbNet_create $block $tie_name]
+    set tie_net [odb::dbNet_create $block ${tie_name}_low]
     [[odb::dbInst_create $block $tie_master $tie_name] findITerm L] connect $tie_net
     lappend tie_nets $tie_net
   }

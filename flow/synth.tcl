@@ -56,9 +56,17 @@ hierarchy -check -top $design
 chformal -remove
 delete t:\$print
 
+# Register names
+# opt_clean names a net after the first of its wires in alphabetical order, so a register that also drives a
+# renamed copy of itself (next_cand beside next_round) took the copy's name, and the RTL comparison lost it. A mark
+# on each register's own wire, set before any optimization, makes opt_clean keep that name.
+setattr -set fme_register 1 t:\$*dff* %x:+\[Q\] w:* %i
+
 # Generic synthesis
 # Adders stay as Yosys builds them (Kogge-Stone carry) rather than the kit's full-adder cells, which were slower at 1 GHz.
-synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The case tables of fme_sched become ROMs, and no register is merged into a ROM's read port, because the RTL
+# comparison then finds registers that the RTL does not have.
+synth -top $design -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
 # Register names

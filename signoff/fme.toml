@@ -25,6 +25,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL declares the ports with outputs tied low"
 
+# Scan ports in functional mode
+# The chains' ends keep their pins in functional mode, and the top drives and reads them in step with the clock
+# that shifts each chain. These budgets are those of the functional SDC, as doc/integration.rst gives them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
 [power]
 workload = "test=workload"
 
