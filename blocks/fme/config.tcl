@@ -44,11 +44,14 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Power grid
+# M8 runs at a quarter of the M9 pitch and reaches the top rows beside the north SRAMs, where the r07 grid's last M8
+# strap lay 20 um below the core edge. Its offset is to the first strap's centre, which keeps every M8 strap inside
+# the core, so the M9 pins end at the core edges.
 set pdn_rail_width 0.018
 set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set pdn_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
-set pdn_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set pdn_m8 {width 1.6 spacing 1.1 pitch 5.4 offset 1.89}
 set pdn_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set pdn_macro_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 
