@@ -1,4 +1,4 @@
-# Back-end stages of fme: scan chains, clock trees, routing, GDS, hand-off views and sign-off
+# Back-end stages of fme: scan chains, clock trees, routing, post-route repair, GDS, hand-off views and sign-off
 
 # Routing and the tree builder run on eight threads, the rest of the flow on THREADS.
 BACKEND_THREADS := 8
@@ -6,12 +6,13 @@ BACKEND_RUN := THREADS=$(BACKEND_THREADS) $(OPENROAD)
 VIEWS := $(BUILD)/views
 SCAN_TEST := build/scan
 
-.PHONY: scan cts global_route route final gds views signoff signoff_checks backend_selftest clean_backend
+.PHONY: scan cts global_route route eco final gds views signoff signoff_checks backend_selftest clean_backend
 
 scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/fme.gds $(VIEWS)/fme.lef $(VIEWS)/fme.v $(VIEWS)/fme.spef $(VIEWS)/fme.sdc $(VIEWS)/fme_ss.lib $(VIEWS)/fme_ff.lib
@@ -40,10 +41,20 @@ $(BUILD)/route.key: $(BUILD)/global_route.key flow/route.tcl $(OPENROAD_FILES) F
 $(BUILD)/route.odb: $(BUILD)/route.key | $(BUILD)/global_route.odb
 	$(BACKEND_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-$(BUILD)/final.key: $(BUILD)/route.key flow/final.tcl $(OPENROAD_FILES) FORCE
+$(BUILD)/eco.key: $(BUILD)/route.key flow/eco.tcl $(OPENROAD_FILES) FORCE
 	$(write_key)
 
-$(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/route.odb
+# The router's workers fragment glibc's heap: at a tenth of the ECO's first pass it held 13.9 GB, against 10.4 GB
+# with jemalloc.
+JEMALLOC := $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.key | $(BUILD)/route.odb
+	LD_PRELOAD=$(JEMALLOC) $(BACKEND_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+$(BUILD)/final.key: $(BUILD)/eco.key flow/final.tcl $(OPENROAD_FILES) FORCE
+	$(write_key)
+
+$(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/eco.odb
 	$(BACKEND_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 # GDS
@@ -107,4 +118,4 @@ backend_selftest: $(BUILD)/final.odb $(BUILD)/scan.odb $(VIEWS)/fme.spef
 	DB=$(BUILD)/place.odb tests/floorplan/selftest.sh
 
 clean_backend:
-	rm -rf $(BUILD)/scan.* $(BUILD)/cts.* $(BUILD)/global_route.* $(BUILD)/route.* $(BUILD)/final.* $(VIEWS)
+	rm -rf $(BUILD)/scan.* $(BUILD)/cts.* $(BUILD)/global_route.* $(BUILD)/route.* $(BUILD)/eco.* $(BUILD)/final.* $(VIEWS)
