@@ -59,8 +59,8 @@ Outline and placement
 ---------------------
 
 The outline is a rectangle of 1.6:1, long east-west: a die of 191.808 x 123.120 µm with a
-core of 183.168 x 114.480 µm, sized for 54% utilization from the first two-lane synthesis. It is
-fixed at RTL freeze, which is not declared yet.
+core of 183.168 x 114.480 µm (die area 23,615.4 µm²), sized for 54% utilization from the first
+two-lane synthesis. It is fixed with the RTL freeze at commit ``ab28708``.
 Place each instance unrotated and unmirrored (R0), because any other orientation moves the
 inputs off the west or the clock pins off the south edge.
 

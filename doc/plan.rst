@@ -383,9 +383,26 @@ its own beside its clock pins, fed from the net that feeds the register-tree lea
 it, so that the bank is clocked about as late as the flops around it. Left on, the tree
 builder puts the banks on a macro tree of their own that is balanced only coarsely against
 the registers, which costs hold buffers on every SRAM input. Hung straight on a leaf, two
-banks overload it and slow its flops' clock. After the tree the SDC is read again with the tree's latencies,
-setup is repaired at SS with a 20 ps margin and hold at FF with a 10 ps margin, and the block
-is legalized.
+banks overload it and slow its flops' clock.
+
+The port registers need more care, because sign-off holds every register on a port path
+within 30 ps (5% of the period) of the mean clock arrival at every corner. The west input
+registers sit in the strip between the west edge and the SRAM column, where the tree builder
+puts no leaf buffer, and their leaf nets ran up to 130 µm, which made them 60 ps late with
+about 100 ps of slew at their clock pins. So the 257 ungated ``clk`` registers behind
+``smp_*``, ``mv_*`` and ``res_*`` are taken off the tree before it is built, in six groups
+(west or east, and a third of the height each). After the tree each group gets a BUFx16f root
+and a BUFx8 for every 20 µm square of its registers, at most 12 to a buffer. The root is fed
+from the point of the tree whose arrival comes nearest the mean, and a short loop then adds a
+BUFx4 ahead of a group that is early at SS or FF, or moves its root up one buffer if it is
+late. Sinks that are more than 20 µm from their leaf driver and see over 45 ps of slew get a
+BUFx8 of their own for each 20 µm square, driven from that leaf. The ``cfg_clk`` leaves are
+left as the tree builder makes them.
+
+After the tree the SDC is read again with the tree's latencies, setup is repaired at SS with a
+20 ps margin and hold at FF with a 10 ps margin, and the block is legalized. Hold repair runs
+twice, because the first pass stops short on the scan inputs of registers behind the far-sink
+buffers.
 
 .. list-table:: Clock tree targets, at the registers on the routed block
    :header-rows: 1
@@ -406,6 +423,13 @@ be paid for with hold buffers, and the SI paths of the chains are the shortest p
 block. Insertion delay does not eat the port budgets, because those count from the mean clock
 arrival, but it sets how far the latest registers are from that mean (the west input
 registers are the farthest from the root).
+
+The targets were set before the first tree was built and are not met. The tree builder's own
+tree gave 432 ps of insertion and 145 ps of skew at SS, and the port trees and far-sink buffers
+add about 50 ps to each (480 ps and 193 ps at SS on the tree stage of the r07 placement). The
+skew that matters for the block's limits is the port registers' spread, which these trees
+meet, and the rest is paid for with hold buffers. A hand-built trunk would be needed to reach
+the targets.
 
 
 Floorplan
@@ -452,7 +476,7 @@ The four- and three-lane counts come from the RTL before its last timing changes
 The two-lane netlist with its scan flops (9,918 µm²) and the SRAMs (1,405 µm²) need a core of
 20,969 µm² at 54%: 183.2 x 114.5 µm, in a die of 191.8 x 123.1 µm with a 4.32 µm margin.
 The two SRAM columns are about 92 µm tall with their halos, so they fit the height. This
-outline is fixed at RTL freeze.
+outline is fixed at RTL freeze (see below).
 
 Placement
 ~~~~~~~~~
@@ -506,6 +530,36 @@ adder wider than 12 bits unless it is a single carry chain of at most 16 bits.
   M9 whose straps are the block's supply pins.
 * Corners: SS (0.63 V, 100 C) for setup, FF for hold, TT for power.
 * Static IR drop within 2% per rail, taking 2 mW for each SRAM macro.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ab28708``. From here on an RTL change needs a reason from a
+report, a review or a failing test, and is given with it in the commit and in ``runs/``. The
+last changes before the freeze came from the first sign-off run: the context registers of
+``fme_in`` are held by their clock gate alone (the capture decode as a hold mux on 480 flops
+missed setup by 11.3 ps at SS), and the register arrays of the lanes and SATD units are
+packed, so that synthesis and the RTL comparison name their flops alike.
+
+The outline is fixed with it, at 54% starting utilization:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - figure
+     - value
+   * - die width
+     - 191.808 µm
+   * - die height
+     - 123.120 µm
+   * - die area (``die_area_um2``)
+     - 23,615.4 µm²
+   * - core
+     - 183.168 x 114.480 µm (20,969.1 µm²), 4.32 µm margin
+   * - utilization at the floorplan
+     - 53.5% with the frozen netlist (54% for the netlist that sized it)
 
 
 Verification
