@@ -598,9 +598,9 @@ status fields worked out from what it drove. Its eight runs are:
      - rate cases, clamped windows, saturation, window bounds, vector wrap, every rate class
        pair and every 4MV winner offset in both banks
 
-The mutant draw of sign-off catches 28 of 30 over all modules and 19 of 20 in control logic
-(commit ``8c21b2f``). Three mutants survive, and none of them changes a port while
-``scan_en`` is low:
+The mutant draw of sign-off catches 28 of 30 over all modules and 18 of 20 in control logic
+(commit ``86c157a``, the frozen RTL). Four mutants survive, and none of them changes a port
+while ``scan_en`` is low:
 
 * the clock-gate enable of a lane's delay line stuck at 1, which clocks stages whose valid
   bits already qualify them, so it only costs power;
@@ -609,7 +609,10 @@ The mutant draw of sign-off catches 28 of 30 over all modules and 19 of 20 in co
   when the table is read after its fill;
 * the reset value of the registered "macroblock accepted" event, which starts the engine on a
   phantom macroblock after reset; the buffer and context pointers then advance together, and
-  its results are never reported.
+  its results are never reported;
+* the reset value of ``source_valid`` in ``fme_fetch``, which only gates the clock of the
+  source row register, so the register loads once more in the first cycle after reset and is
+  loaded again by the first real source read before anything uses it.
 
 These are listed rather than tested, because the specification gives them no effect that a
 test at the ports could see.
