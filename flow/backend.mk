@@ -1,4 +1,4 @@
-# Back-end stages of fme: scan chains, clock trees, routing, post-route repair, GDS, hand-off views and sign-off
+# Back-end stages of fme: scan chains, clock trees, routing, GDS, hand-off views, sign-off and post-route repair
 
 # Routing and the tree builder run on eight threads, the rest of the flow on THREADS.
 BACKEND_THREADS := 8
@@ -44,6 +44,8 @@ $(BUILD)/route.odb: $(BUILD)/route.key | $(BUILD)/global_route.odb
 $(BUILD)/eco.key: $(BUILD)/route.key flow/eco.tcl $(OPENROAD_FILES) FORCE
 	$(write_key)
 
+# Post-route repair, not yet in the chain to final: on the routed block of run r11 its detailed route started over
+# with 2.7 million violations and was stopped, so final still reads route.odb.
 # The router's workers fragment glibc's heap: at a tenth of the ECO's first pass it held 13.9 GB, against 10.4 GB
 # with jemalloc.
 JEMALLOC := $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2)
@@ -51,10 +53,10 @@ JEMALLOC := $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2)
 $(BUILD)/eco.odb: $(BUILD)/eco.key | $(BUILD)/route.odb
 	LD_PRELOAD=$(JEMALLOC) $(BACKEND_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-$(BUILD)/final.key: $(BUILD)/eco.key flow/final.tcl $(OPENROAD_FILES) FORCE
+$(BUILD)/final.key: $(BUILD)/route.key flow/final.tcl $(OPENROAD_FILES) FORCE
 	$(write_key)
 
-$(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/eco.odb
+$(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/route.odb
 	$(BACKEND_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 # GDS
