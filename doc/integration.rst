@@ -98,8 +98,9 @@ The block's supply pins are its VDD and VSS straps on M8 and M9, and the chip's 
 to them from above. Signals and clocks inside the block stay on M7 and below. Its own static IR drop
 is held within 2% per rail, counting 2 mW for each of its six SRAM macros. The chip's grid adds
 its own drop to the block's, so the chip budgets its share from what is left of the total. The
-block's own drop measured 3.01% on VDD in the first sign-off run, fed at its M9 pins, which is over
-the 2% limit and still open.
+block's own drop measured 1.46% on VDD and 1.37% on VSS in sign-off run r12, fed at its M9 pins,
+with 7.5 mW for each SRAM bank (its Liberty power on the workload and the 2 mW that the limits
+add), so it is an estimate.
 
 
 Clocks and resets
@@ -130,9 +131,10 @@ Clocks and resets
 
 The two instances may share clock sources, but each has its own clock pins and its own
 internal clock trees. The minimum reset lengths and the effect of each reset are in the
-interface specification. In the first sign-off run the ``clk`` insertion delay at the registers
-averaged 328 ps at SS, the latest SRAM clock pin was at 437 ps, and the port registers lay within
-60 ps of their mean (the limit is 50 ps, still open).
+interface specification. In sign-off run r12 the ``clk`` insertion delay at the registers
+averaged 334 ps at SS and the latest clock pin was at 507 ps. Five port registers
+(``u_in/sram_wdata``) lay up to 104 ps from the mean, against a limit of 50 ps, which is still
+open.
 
 ``scan_en`` is tied low in functional operation. Shift runs both clocks at 100 MHz with
 ``scan_en`` high. Every scan flop has an inverted output only, so a bit that enters a chain of

@@ -105,3 +105,63 @@ working tree while the engine was still being written; its unit boundaries and s
      - pass
      - 11,291
      - `r07_signoff <r07_signoff.rst>`_
+   * - r08
+     - af2e729
+     - synthesis and floorplan, rtl check
+     - 2
+     - 66,293
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,007
+     - `r08_rtl_names <r08_rtl_names.rst>`_
+   * - r09
+     - r07 layout, regridded
+     - power grid on the r07 routed block
+     - 2
+     - 82,209
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,291
+     - `r09_power_grid <r09_power_grid.rst>`_
+   * - r10
+     - r07 placement
+     - clock trees, repair
+     - 2
+     - 80,441
+     - +1.4
+     - 0
+     - +7.0
+     - not routed
+     - not routed
+     - n/a
+     - `r10_clock_tree <r10_clock_tree.rst>`_
+   * - r11
+     - ab28708 RTL, 4768a54 flow
+     - routed, filled, GDS
+     - 2
+     - 85,075
+     - -21.9
+     - -58.0
+     - -12.1
+     - 0
+     - 0 (router)
+     - 11,457
+     - `r11_route <r11_route.rst>`_
+   * - r12
+     - 4768a54
+     - whole sign-off run
+     - 2
+     - 85,075
+     - -21.9
+     - -58.0
+     - -12.1
+     - 0
+     - pass
+     - 11,457
+     - `r12_signoff <r12_signoff.rst>`_
