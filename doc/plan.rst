@@ -386,7 +386,7 @@ the registers, which costs hold buffers on every SRAM input. Hung straight on a 
 banks overload it and slow its flops' clock.
 
 The port registers need more care, because sign-off holds every register on a port path
-within 30 ps (5% of the period) of the mean clock arrival at every corner. The west input
+within 50 ps (5% of the period) of the mean clock arrival at every corner. The west input
 registers sit in the strip between the west edge and the SRAM column, where the tree builder
 puts no leaf buffer, and their leaf nets ran up to 130 µm, which made them 60 ps late with
 about 100 ps of slew at their clock pins. So the 257 ungated ``clk`` registers behind

@@ -8,10 +8,10 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # Port registers
-# Signoff holds every register on a port path within 30 ps of the mean clock arrival of all registers. The west input
-# registers sit in the strip between the edge and the SRAM column, where the tree builder places no leaf, and came out
-# 60 ps late on leaves 90 um long. The ungated port registers of clk are taken off the tree in six groups, by side
-# and by third of the height, and get a tree of their own after it.
+# Sign-off holds every register on a port path within 50 ps (5% of the period) of the mean clock arrival of all
+# registers. The west input registers sit in the strip between the edge and the SRAM column, where the tree builder
+# places no leaf, and came out 60 ps late on leaves 90 um long. The ungated port registers of clk are taken off the
+# tree in six groups, by side and by third of the height, and get a tree of their own after it.
 set port_registers [dict create]
 foreach end [find_timing_paths -from [get_ports {smp_* mv_*}] -path_delay max -group_path_count 100000 \
   -endpoint_path_count 1] {
