@@ -165,3 +165,15 @@ working tree while the engine was still being written; its unit boundaries and s
      - pass
      - 11,457
      - `r12_signoff <r12_signoff.rst>`_
+   * - r13
+     - 14e8a6f
+     - slack, electrical, clocks and ir again, with the pending list of r12
+     - 2
+     - 85,075
+     - -21.9
+     - -58.0
+     - -12.1
+     - 0
+     - not run
+     - 11,457
+     - `r12_signoff <r12_signoff.rst>`_

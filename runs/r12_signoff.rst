@@ -45,7 +45,11 @@ VSS 1.37%, against 3.01% in r07.
 The project's own checks on the same block: floorplan and chains, SLVT share (2.3%) and the scan shift simulation
 pass; the clock tree check (clk 506.9 ps insertion and 242.5 ps skew at SS, 175.0 ps skew at FF) and the shift-mode
 scan-in timing (one pin 1.5 ps short at SS, seven up to 4.9 ps short at FF) fail and are listed. The pending list
-was rewritten from this run, and a second run of slack, electrical, clocks and ir with it is in the runs table.
+was rewritten from this run. With it, a second run of those four groups (r13, same layout) gave::
+
+    SIGNOFF PARTIAL fme (not signed off): 1 passed; open: slack, clocks, electrical
+
+so every miss of r12 stands in the list, and ir passes.
 
 Compared with r07: rtl, sdc and ir now pass, port skew moved from the west input registers to the SRAM write-data
 registers, and setup, hold and slew are worse, because the post-route repair that was to take them did not route.
