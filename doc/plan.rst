@@ -426,10 +426,12 @@ registers are the farthest from the root).
 
 The targets were set before the first tree was built and are not met. The tree builder's own
 tree gave 432 ps of insertion and 145 ps of skew at SS, and the port trees and far-sink buffers
-add about 50 ps to each (480 ps and 193 ps at SS on the tree stage of the r07 placement). The
-skew that matters for the block's limits is the port registers' spread, which these trees
-meet, and the rest is paid for with hold buffers. A hand-built trunk would be needed to reach
-the targets.
+add about 50 ps to each (480 ps and 193 ps at SS on the tree stage of the r07 placement, 507 ps
+and 243 ps on the routed block of run r11). The skew that matters for the block's limits is the
+port registers' spread. The port trees hold the registers that capture from or launch to the
+ports within it, but sign-off also counts the SRAM write-data registers of ``fme_in``, which came
+104 ps late in run r12, so they have to join the west groups. The rest of the skew is paid for
+with hold buffers. A hand-built trunk would be needed to reach the targets.
 
 
 Floorplan
