@@ -37,6 +37,9 @@ foreach {match clock pattern} $references {
     lappend middle [expr {($low + $high) / 2}]
   }
   set reference [get_pins $pattern]
+  dict set reference_pins $clock $reference
+  dict set reference_arrivals $clock [list [get_property $reference arrival_min_rise] \
+    [get_property $reference arrival_max_rise]]
   lappend lines [format "%-8s %9d %9.1f %9.1f %9.1f %16.1f %15.1f" $clock [llength $middle] \
     [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}] \
     [tcl::mathfunc::max {*}$late] [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
@@ -46,41 +49,87 @@ puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
 
-# Worst setup and hold slack of every port, or "none"
+# Worst setup and hold slack of every port, or "none", with the clock of its worst path
 proc port_slacks {} {
   set slacks {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set input [expr {[get_property $port direction] eq "input"}]
     set values {}
+    set clock ""
     foreach delay {max min} {
       set worst none
-      foreach path [find_timing_paths $side $port -path_delay $delay] {
+      foreach path [find_timing_paths [expr {$input ? "-from" : "-to"}] $port -path_delay $delay] {
         set slack [get_property $path slack]
         if {$worst eq "none" || $slack < $worst} {
           set worst $slack
+          set path_clock [get_property $path [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]
+          if {$path_clock ni {"" NULL}} {
+            set clock [get_name $path_clock]
+          }
         }
       }
       lappend values $worst
     }
-    dict set slacks [get_full_name $port] $values
+    dict set slacks [get_full_name $port] [list {*}$values [expr {$input ? "input" : "output"}] $clock]
   }
   return $slacks
 }
 
 # Liberty
-# write_timing_model sets the SDC's derates aside, so its arcs are nominal. Each input's setup and hold arcs and each
-# output's clock-to-output delay are then moved by what the 5% OCV takes from that port's worst slack. An output has
-# one delay table for both checks, which carries the late delay, so its hold at the chip is optimistic.
-set derated [port_slacks]
+# write_timing_model sets the SDC's derates aside, so its arcs are nominal, from a sharp clock edge, with no drive at
+# the data inputs and no load at the outputs. Each input's setup and hold arcs and each output's clock-to-output delay
+# are then moved by the difference between two slacks of the port's worst path. The first is what the nominal arcs give
+# at a top that sets the budgets from the reference insertion in the clock figures above, with the hand-off load. The
+# second is the block's own slack under the hand-off constraints, with their 5% OCV and the driving cell on every
+# input, clocks included. Without that cell on the clock pins, a top read input setup 10 ps better than the block at
+# SS.
 set model $views/fme_$corner.lib
 write_timing_model -scene $corner -library_name fme_$corner $model.new
+
+# Lines of the hand-off constraints that the views leave out
+set channel [open $views/fme_func.sdc]
+set derates [lsearch -all -inline -regexp [split [read $channel] "\n"] {^(set_timing_derate|set_driving_cell|set_load) }]
+close $channel
+set drives [lsearch -all -inline $derates {set_driving_cell *}]
+set loads [lsearch -all -inline $derates {set_load *}]
+set data_drives [string map {{[all_inputs]} {[all_inputs -no_clocks]}} $drives]
+if {[llength $drives] != 1 || [llength $loads] != 1 || $data_drives eq $drives} {
+  error "fme_func.sdc: one driving cell on \[all_inputs\] and one output load expected"
+}
+
+# Nominal slack at the top, with each reference register moved to the insertion that the clock figures give
+# The arcs carry no slew, so a data input's driving cell only adds its own delay at the top. Setup is moved from the
+# slack without that cell, which is then counted twice, and hold from the slack with it, whose slew the arcs leave out.
+# Both err on the safe side, by up to 22 ps at SS for mv_valid, which has no buffer at the pin.
+eval [lindex $loads 0]
 unset_timing_derate
-set nominal [port_slacks]
+set moves {}
+dict for {clock reference} $reference_pins {
+  lassign [dict get $reference_arrivals $clock] figure_early figure_late
+  set early [expr {$figure_early - [get_property $reference arrival_min_rise]}]
+  set late [expr {$figure_late - [get_property $reference arrival_max_rise]}]
+  dict set moves $clock input [list [expr {-$late}] $early]
+  dict set moves $clock output [list $late [expr {-$early}]]
+}
+set undriven [port_slacks]
+eval [lindex $data_drives 0]
+set driven [port_slacks]
+
+# The block's own slack under the hand-off constraints
+foreach line $derates {
+  eval $line
+}
+set block_slacks [port_slacks]
+
 set shifts {}
-dict for {port values} $derated {
-  foreach derated_slack $values nominal_slack [dict get $nominal $port] check {setup hold} {
-    if {$derated_slack ne "none" && $nominal_slack ne "none"} {
-      dict set shifts $port $check [expr {$nominal_slack - $derated_slack}]
+dict for {port values} $undriven {
+  lassign $values undriven_setup - direction clock
+  set driven_hold [lindex [dict get $driven $port] 1]
+  set port_moves [expr {[dict exists $moves $clock] ? [dict get $moves $clock $direction] : {0 0}}]
+  foreach top_slack [list $undriven_setup $driven_hold] block_slack [lrange [dict get $block_slacks $port] 0 1] \
+      move $port_moves check {setup hold} {
+    if {$top_slack ne "none" && $block_slack ne "none"} {
+      dict set shifts $port $check [expr {$top_slack + $move - $block_slack}]
     }
   }
 }
@@ -103,8 +152,8 @@ if {![regexp {pg_type : primary_power} $text] || ![regexp {pg_type : primary_gro
 
 set lines [list \
   "/* fme at [string toupper $corner], written by flow/timing_model.tcl from [file tail $build]/final.odb and its SPEF, */" \
-  "/* with the 5% OCV of each port's worst path added to its arcs. Estimate: the clock trees drive the SRAM banks, */" \
-  "/* whose model is typical only. */"]
+  "/* with each port's arcs moved to the block's own slack under the hand-off constraints. Estimate: the clock */" \
+  "/* trees drive the SRAM banks, whose model is typical only. */"]
 set pin ""
 set check ""
 set shifted 0
@@ -126,4 +175,4 @@ foreach line [split $text "\n"] {
 set channel [open $model w]
 puts $channel [join $lines "\n"]
 close $channel
-puts "$model: $shifted tables moved for OCV"
+puts "$model: $shifted tables moved to the block's own slack"

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # The two-instance read-back must fail on bad views (selftest.sh VIEWS BLOCK_FIGURES_SS)
 set -euo pipefail
-views=${1:?hand-off views}
-figures=${2:?port slack of the block at SS}
+views=$(realpath "${1:?hand-off views}")
+figures=$(realpath "${2:?port slack of the block at SS}")
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failures=0
