@@ -69,22 +69,28 @@ different registers in the two modes, because with ``scan_en`` held at 1 OpenSTA
 clock through the clock gates.
 
 **Timing views.** ``write_timing_model`` writes each Liberty view in a session with its corner
-alone. The functional constraints are used without their ``set_driving_cell``, because the
-model would otherwise count a BUFx4 into every arc, and the chip's own clock tree and drivers
-would then be counted twice. On the clock pin that is 26 ps at SS: the mean ``clk`` arrival is
-226.8 ps with the BUFx4 in the sign-off run and 200.5 ps from a sharp edge.
-``write_timing_model`` also sets the OCV derates aside, so its arcs are
-nominal. ``flow/timing_model.tcl`` then moves each input's setup and hold arcs and each
-output's clock-to-output delay by what the 5% OCV takes from that port's worst slack, and makes
-``VDD`` and ``VSS`` supply pins. Note the following when using these views:
+alone. It counts the ports' driving cell and load into every arc, so the functional constraints
+are used without ``set_driving_cell`` and ``set_load``, and it sets the OCV derates aside, so
+its arcs are nominal and start from a sharp edge at the clock pin. ``flow/timing_model.tcl``
+then moves each input's setup and hold arcs and each output's clock-to-output delay so that a
+top reproduces the block's own port slack. For each port it takes two slacks of the worst path.
+The first is what the nominal arcs give at a top that sets the budgets from the reference
+insertion in the clock views, with the 10 fF load. The second is the block's own slack under
+the hand-off constraints, with the 5% OCV and the BUFx4 on every input, clocks included. The
+arcs are moved by the difference, and ``VDD`` and ``VSS`` are made supply pins. Note the
+following when using these views:
 
 * Time them with propagated clocks. With ideal clocks OpenSTA takes the block's clock tree path
   (``min_clock_tree_path`` for setup, ``max_clock_tree_path`` for hold) off arcs that already
-  count it, which cost the west inputs 174.6 ps of setup slack at SS when we tried it on these
-  views.
-* An output has one delay table for setup and hold, and it carries the late delay. Hold at the
-  outputs read from the views is therefore optimistic, by up to 64.8 ps at SS. Use the
-  block's own figure in `Port budgets`_.
+  count it, which cost the west inputs 174.6 ps of setup slack at SS when we tried it on the
+  views of r16.
+* The input arcs are scalar and do not follow the slew at the pin. The setup arcs are moved
+  from a slack without the driving cell and the hold arcs from one with it, so the chip's own
+  driver is counted twice for setup and its slew is left out for hold. Both are pessimistic,
+  most of all at ``mv_valid``, which has no buffer at the pin (11.1 fF).
+* An output has one delay table for setup and hold, and it carries the setup figure. Hold at
+  the outputs read from the views is therefore optimistic. Use the block's own figure in
+  `Port budgets`_.
 * Every view is an estimate as long as the SRAM has a typical-only model. No arc passes through
   a bank, but the clock trees drive the banks' clock pins.
 
@@ -545,6 +551,10 @@ view, and the second instance mirrored (MY).
 
 The check does not cover:
 
+* the views away from the conditions of the budgets. Their arcs are moved to the block's own
+  port slack for a BUFx4 at each input, 10 fF at each output and a sharp edge at the clock
+  pins, which are the conditions of the top, so there the comparison tests how the views are
+  read back and stitched rather than the timing model itself
 * routing at the chip level, and with it pin access, DRC and antennas outside the block
 * the chip's IR drop, electromigration and supply noise, since it only checks connectivity
 * coupling between chip wires and the block
