@@ -225,3 +225,27 @@ working tree while the engine was still being written; its unit boundaries and s
      - 0, drc passed
      - 10,624
      - `r15_closure <r15_closure.rst>`_
+   * - r18
+     - 5fc4878, r16 layout
+     - timing views written again and read back at a two-instance top: ``check_views`` passes
+     - 2
+     - 73,392
+     - +28.1
+     - 0
+     - +3.5
+     - 0
+     - 0, drc passed
+     - 10,624
+     - `r18_views <r18_views.rst>`_
+   * - r19
+     - b9f86b7, r16 routed block
+     - post-route repair with a 10 ps hold margin: 72 cells, 0 router violations
+     - 2
+     - 73,454
+     - +28.1 (flow)
+     - 0
+     - +5.0 (flow)
+     - 0
+     - 0 (router)
+     - 10,628
+     - `r18_views <r18_views.rst>`_
