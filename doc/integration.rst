@@ -7,12 +7,11 @@ edge from the integer search, sends results from its east edge to mode decision,
 clocks, resets, register port and scan pins on the south edge. The chip team places and
 connects both instances without opening them.
 
-Every figure here was measured on the final database of run r16, either by our own scripts on
-the routed block and its views or, where the text says so, by sign-off. The block is signed off:
-run r17 of the sign-off command on that database ended ``SIGNOFF PASS fme: 28 passed`` (run r16
-of the same command had failed only on pending rows under which nothing failed any more). The
-read-back check of the views fails on three port groups (see `Port budgets`_), so the views are
-delivered with that miss open.
+Every figure here was measured on the final database of release run r20 (commit ``b9f86b7``),
+either by our own scripts on the routed block and its views or, where the text says so, by
+sign-off. That run built the block with one ``make signoff`` from a clean checkout and ended
+``SIGNOFF PASS fme: 28 passed``, and the read-back check of the views below passed at SS and
+FF.
 
 
 Hand-off views
@@ -87,10 +86,11 @@ following when using these views:
 * The input arcs are scalar and do not follow the slew at the pin. The setup arcs are moved
   from a slack without the driving cell and the hold arcs from one with it, so the chip's own
   driver is counted twice for setup and its slew is left out for hold. Both are pessimistic,
-  most of all at ``mv_valid``, which has no buffer at the pin (11.1 fF).
+  most of all at ``mv_valid``, whose input buffer was placed 70 µm inside the block (11.1 fF at
+  the pin).
 * An output has one delay table for setup and hold, and it carries the setup figure. Hold at
-  the outputs read from the views is therefore optimistic. Use the block's own figure in
-  `Port budgets`_.
+  the outputs read from the views is therefore optimistic, by up to 46.8 ps at SS on the
+  results in r20. Use the block's own figure in `Port budgets`_.
 * Every view is an estimate as long as the SRAM has a typical-only model. No arc passes through
   a bank, but the clock trees drive the banks' clock pins.
 
@@ -179,7 +179,7 @@ block, for example with M8 straps north and south of it. In the chip's M9 grid, 
 origin x0 is legal when a chip VSS strap is centred at x0 + 8.32 µm.
 
 The block's static IR drop measured 1.437% on VDD and 1.301% on VSS (10.1 mV and 9.1 mV) in
-the sign-off run r16, fed at its M9 pins, with 7.5 mW for each SRAM bank (its Liberty power on
+the sign-off run r20, fed at its M9 pins, with 7.5 mW for each SRAM bank (its Liberty power on
 the workload and the 2 mW that the limits add), so it is an estimate. Block and chip drops add
 up and the limit is 2% per rail, so the chip's grid must keep its own drop, from its supply to
 the block's M9 pins, within 0.56% on VDD and 0.69% on VSS (3.9 mV and 4.8 mV at 0.7 V, rounded
@@ -224,10 +224,10 @@ Insertion delay
 
 Each instance has its own clock trees, each from a BUFx16f root. The table gives the insertion
 delay from a sharp edge at the pin to the registers (SRAM banks aside), with propagated clocks
-and the extracted parasitics, as ``flow/timing_model.tcl`` writes it to the clock views (r16).
+and the extracted parasitics, as ``flow/timing_model.tcl`` writes it to the clock views (r20).
 Earliest and latest count the 5% OCV, and the mean is over the midpoints.
 
-.. list-table:: Insertion delay at the registers (ps), r16
+.. list-table:: Insertion delay at the registers (ps), r20
    :header-rows: 1
    :widths: 16 12 12 12 12 36
 
@@ -242,7 +242,7 @@ Earliest and latest count the 5% OCV, and the mean is over the midpoints.
      - 200.5
      - 254.9
      - 10,342
-     - 184.2 to 216.8
+     - 184.2 to 216.6
    * - ``clk``, FF
      - 105.3
      - 127.3
@@ -251,19 +251,19 @@ Earliest and latest count the 5% OCV, and the mean is over the midpoints.
      - 117.3 to 137.2
    * - ``cfg_clk``, SS
      - 62.4
-     - 77.2
-     - 94.1
+     - 77.0
+     - 93.7
      - 122
-     - 72.4 to 86.0
+     - 72.1 to 85.5
    * - ``cfg_clk``, FF
      - 41.5
-     - 50.8
-     - 60.8
+     - 50.5
+     - 60.4
      - 122
-     - 47.6 to 56.2
+     - 47.2 to 55.7
 
 With a BUFx4 driving the pin, as sign-off has it, the mean ``clk`` arrival was 226.8 ps at SS in
-the sign-off run r16, and the project's clock tree check found the latest clock pin at 283.5 ps.
+the sign-off run r20, and the project's clock tree check found the latest clock pin at 283.5 ps.
 
 The port budgets count from the reference register, so the chip balances each instance's
 ``clk`` pin as a sink whose own insertion is the block's mean: the integer search registers
@@ -274,9 +274,9 @@ two instances exchange no signals, so skew between them costs nothing inside the
 Liberty views carry the internal tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on each clock pin.
 
-The block meets its own skew target at its ports. In the sign-off run r16 every port register
-of ``clk`` lay within 21.1 ps of the mean ``clk`` arrival at SS and within 29.1 ps at FF,
-against a limit of 50 ps. Those of ``cfg_clk`` lay within 9.3 ps at SS and 5.7 ps at FF.
+The block meets its own skew target at its ports. In the sign-off run r20 every port register
+of ``clk`` lay within 21.1 ps of the mean ``clk`` arrival at SS and within 29.2 ps at FF,
+against a limit of 50 ps. Those of ``cfg_clk`` lay within 9.1 ps at SS and 5.4 ps at FF.
 
 
 Port budgets
@@ -315,9 +315,9 @@ name. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in b
 
 The read-back check (below) times two instances from the Liberty views against these budgets,
 next to the block's own port slack, timed flat from the hand-off netlist, SPEF and SDC as in
-sign-off. The worst slack of each group, in ps (r16):
+sign-off. The worst slack of each group, in ps (r20):
 
-.. list-table:: Port slack at SS (setup and hold), block and each instance, r16
+.. list-table:: Port slack at SS (setup and hold), block and each instance, r20
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -329,63 +329,63 @@ sign-off. The worst slack of each group, in ps (r16):
      - pipe 0
      - pipe 1
    * - samples and vectors
-     - 285.0
-     - 285.1
-     - 285.1
-     - 53.9
-     - 43.4
-     - 43.4
+     - 285.2
+     - 282.4
+     - 282.4
+     - 54.1
+     - 49.2
+     - 49.2
    * - results
-     - 264.6
-     - 242.0
-     - 242.0
+     - 264.5
+     - 267.1
+     - 267.1
      - 103.2
-     - 168.0
-     - 168.0
+     - 150.0
+     - 150.0
    * - register port in
-     - 1831.5
-     - 1837.2
-     - 1837.2
-     - 36.8
-     - 33.3
-     - 33.3
+     - 1825.2
+     - 1822.5
+     - 1822.5
+     - 45.6
+     - 40.1
+     - 40.1
    * - register port out
-     - 1750.4
-     - 1724.3
-     - 1724.3
-     - 103.2
-     - 155.7
-     - 155.7
+     - 1747.4
+     - 1748.1
+     - 1748.1
+     - 103.5
+     - 132.0
+     - 132.0
    * - scan, chains 0 to 15, in
-     - 406.1
-     - 405.7
-     - 405.7
+     - 406.3
+     - 404.7
+     - 404.7
      - 13.2
-     - 4.1
-     - 4.1
+     - 9.2
+     - 9.2
    * - scan, chains 0 to 15, out
-     - 404.8
-     - 386.1
-     - 386.1
-     - 88.0
-     - 144.7
-     - 144.7
+     - 404.6
+     - 405.7
+     - 405.7
+     - 89.2
+     - 133.4
+     - 133.4
    * - scan, chain 16, in
-     - 2650.0
-     - 2654.7
-     - 2654.7
-     - 33.4
-     - 30.6
-     - 30.6
+     - 2649.5
+     - 2646.9
+     - 2646.9
+     - 33.6
+     - 29.4
+     - 29.4
    * - scan, chain 16, out
-     - 2566.2
-     - 2542.4
-     - 2542.4
-     - 166.8
-     - 222.2
-     - 222.2
+     - 2562.8
+     - 2563.7
+     - 2563.7
+     - 169.5
+     - 204.6
+     - 204.6
 
-.. list-table:: Port slack at FF (setup and hold), block and each instance, r16
+.. list-table:: Port slack at FF (setup and hold), block and each instance, r20
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -398,76 +398,68 @@ sign-off. The worst slack of each group, in ps (r16):
      - pipe 1
    * - samples and vectors
      - 416.7
-     - 414.0
-     - 414.0
-     - 8.0
-     - 1.3
-     - 1.3
+     - 415.3
+     - 415.3
+     - 9.1
+     - 7.0
+     - 7.0
    * - results
      - 369.0
-     - 361.7
-     - 361.7
-     - 46.8
-     - 80.1
-     - 80.1
+     - 371.1
+     - 371.1
+     - 46.7
+     - 72.7
+     - 72.7
    * - register port in
-     - 1900.0
-     - 1901.1
-     - 1901.1
-     - 8.9
-     - 6.1
-     - 6.1
+     - 1898.3
+     - 1897.0
+     - 1897.0
+     - 13.4
+     - 11.1
+     - 11.1
    * - register port out
-     - 1866.7
-     - 1855.1
-     - 1855.1
-     - 47.6
-     - 74.0
-     - 74.0
+     - 1866.6
+     - 1867.5
+     - 1867.5
+     - 47.9
+     - 63.2
+     - 63.2
    * - scan, chains 0 to 15, in
      - 540.4
-     - 537.3
-     - 537.3
-     - 3.4
-     - -2.9
-     - -2.9
+     - 539.6
+     - 539.6
+     - 4.1
+     - 2.5
+     - 2.5
    * - scan, chains 0 to 15, out
      - 521.6
-     - 515.3
-     - 515.3
-     - 44.9
-     - 76.4
-     - 76.4
+     - 522.6
+     - 522.6
+     - 45.5
+     - 71.2
+     - 71.2
    * - scan, chain 16, in
      - 2706.6
-     - 2706.8
-     - 2706.8
-     - 16.0
-     - 13.7
-     - 13.7
+     - 2705.4
+     - 2705.4
+     - 16.1
+     - 14.3
+     - 14.3
    * - scan, chain 16, out
-     - 2667.2
-     - 2657.7
-     - 2657.7
-     - 83.0
-     - 112.7
-     - 112.7
+     - 2665.6
+     - 2666.4
+     - 2666.4
+     - 84.4
+     - 103.4
+     - 103.4
 
-The block meets every budget at both corners. The views mostly read more pessimistic than the
-block at the inputs and for setup at the outputs, by up to 26.1 ps, because each port's worst
-OCV is added to all of its arcs. The hold at the outputs reads optimistic, as explained under
-`Hand-off views`_. The smallest hold margins of the block are at FF on the scan inputs of chains
-0 to 15 (3.4 ps), the samples and vectors (8.0 ps) and the register port inputs (8.9 ps), so the
-chip must not deliver these earlier than its budget says.
-
-The read-back check fails on these views at three port groups:
-
-* At SS the register port inputs read 5.7 ps optimistic for setup (1837.2 ps against 1831.5 ps
-  in the block), beyond the 5 ps that the check allows.
-* At SS the register port outputs read 26.1 ps pessimistic for setup (1724.3 ps against
-  1750.4 ps), beyond the 25 ps that the check allows.
-* At FF the scan inputs of chains 0 to 15 have a hold slack of -2.9 ps in each instance, against
-  3.4 ps in the block.
+The block meets every budget at both corners, and the views agree with it within the bounds of
+the read-back check. At the inputs they read up to 5.5 ps pessimistic (register port, hold at
+SS), and at the outputs up to 2.6 ps optimistic for setup (results at SS). The hold at the
+outputs reads optimistic, as explained under `Hand-off views`_. The smallest hold margins of
+the block are at FF on the scan inputs of chains 0 to 15 (4.1 ps), the samples and vectors
+(9.1 ps) and the register port inputs (13.4 ps), so the chip must not deliver these earlier
+than its budget says.
 
 
 Scan chains
@@ -475,7 +467,7 @@ Scan chains
 
 There are 17 chains. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15
 shift on ``clk`` and chain 16 on ``cfg_clk``, both at up to 100 MHz in the ``shift`` mode, with
-``scan_en`` high. The lengths below are those of the flow's chain list for run r16, which is
+``scan_en`` high. The lengths below are those of the flow's chain list for run r20, which is
 also the view ``fme_scan_chains.txt``.
 
 .. list-table::
@@ -517,7 +509,7 @@ ties ``scan_in`` and leaves ``scan_out`` unread there.
 Power
 -----
 
-The block took 72.3 mW at TT on the sustained workload of the testbench in the sign-off run r16,
+The block took 72.3 mW at TT on the sustained workload of the testbench in the sign-off run r20,
 of which 45.1 mW is in the six SRAM banks. It is an estimate, because the banks have a
 typical-only model. Two instances take about 145 mW, about 206 mA at 0.7 V.
 

@@ -580,6 +580,15 @@ The outline is fixed with it, at 54% starting utilization:
      - 53.5% with the frozen netlist (54% for the netlist that sized it)
 
 
+Release 1.0
+-----------
+
+Version 1.0 of ``fme`` is the RTL, constraints and flow of commit ``b9f86b7``. It was built
+with one ``make signoff`` from a clean checkout of that commit (run r20) and signed off with
+``SIGNOFF PASS fme: 28 passed``, with every project check passing, the read-back of the
+hand-off views included. A later change to any file that the build reads makes a new version.
+
+
 Verification
 ------------
 

@@ -249,3 +249,15 @@ working tree while the engine was still being written; its unit boundaries and s
      - 0 (router)
      - 10,628
      - `r18_views <r18_views.rst>`_
+   * - r20
+     - b9f86b7
+     - release 1.0: one ``make signoff`` from a clean checkout, SIGNOFF PASS, 28 passed, every project check passes
+     - 2
+     - 73,454
+     - +28.1
+     - 0
+     - +4.1
+     - 0
+     - 0, drc passed
+     - 10,629
+     - `r20_release <r20_release.rst>`_

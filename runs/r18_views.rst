@@ -64,9 +64,9 @@ Three faults added up:
 Each port's arcs are now moved by the difference between the nominal slack at a top (reference
 insertion from the clock views, hand-off load) and the block's own slack under the hand-off
 constraints. The input arcs are scalar, so the chip's driver is counted twice for setup and its
-slew is left out for hold. Both err on the safe side, most at ``mv_valid``, which has no buffer
-at the pin (11.1 fF). Hold at the outputs stays optimistic, because one table serves setup and
-hold. With the r18 views, ``make check_views`` passed at SS and FF on r16:
+slew is left out for hold. Both err on the safe side, most at ``mv_valid``, whose input buffer
+lies 70 µm from the pin (11.1 fF). Hold at the outputs stays optimistic, because one table
+serves setup and hold. With the r18 views, ``make check_views`` passed at SS and FF on r16:
 
 ::
 
