@@ -21,8 +21,11 @@ empties the build folder, runs every stage from synthesis to the hand-off views,
 The lock check is not applicable in a checkout outside the project's work area, because it
 compares the locked files with a folder that only that area has. Run there at the same commit,
 ``signoff run signoff/fme.toml --only lock`` passed (2 of 2 items). ``make check-winfile`` was run
-afterwards on the same placement, and ``signoff run signoff/fme.toml --record`` and ``--release``
-on the same layout (below).
+afterwards on the same placement. Two more sign-off runs on the same layout followed:
+``signoff run signoff/fme.toml --record -j 8``, which wrote r20's figures to ``runs/signoff.csv``
+(``SIGNOFF PASS fme: 27 passed``, the record check not applicable while it writes), and then, at
+the commit that holds that record and no pending list, ``signoff run signoff/fme.toml --release
+-j 8`` with the release bars, which ended ``SIGNOFF PASS fme: 28 passed``.
 
 Flow
 ----
