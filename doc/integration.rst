@@ -39,8 +39,10 @@ Hand-off views
      - parasitics extracted from the routed layout, one extraction corner
    * - ``fme_func.sdc``, ``fme_shift.sdc``
      - the constraints of the two modes, as the block is signed off against them
-   * - ``fme_ss.lib``, ``fme_ff.lib``
-     - timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``fme_ss_early.lib``, ``fme_ss_late.lib``
+     - timing views at SS (0.63 V, 100 C), early for hold and late for setup
+   * - ``fme_ff_early.lib``, ``fme_ff_late.lib``
+     - timing views at FF (0.77 V, 0 C), early for hold and late for setup
    * - ``fme_ss_clocks.txt``, ``fme_ff_clocks.txt``
      - clock insertion delay at the registers at each corner
    * - ``fme_pins.csv``
@@ -67,17 +69,49 @@ analysis, and set the clocks propagated. They are written by ``flow/views_sdc.tc
 different registers in the two modes, because with ``scan_en`` held at 1 OpenSTA passes no
 clock through the clock gates.
 
-**Timing views.** ``write_timing_model`` writes each Liberty view in a session with its corner
-alone. It counts the ports' driving cell and load into every arc, so the functional constraints
-are used without ``set_driving_cell`` and ``set_load``, and it sets the OCV derates aside, so
-its arcs are nominal and start from a sharp edge at the clock pin. ``flow/timing_model.tcl``
-then moves each input's setup and hold arcs and each output's clock-to-output delay so that a
-top reproduces the block's own port slack. For each port it takes two slacks of the worst path.
-The first is what the nominal arcs give at a top that sets the budgets from the reference
-insertion in the clock views, with the 10 fF load. The second is the block's own slack under
-the hand-off constraints, with the 5% OCV and the BUFx4 on every input, clocks included. The
-arcs are moved by the difference, and ``VDD`` and ``VSS`` are made supply pins. Note the
-following when using these views:
+**Timing views.** Each corner has two Liberty views of the cell ``fme``, which differ only in
+the clock-to-output delays. An output has one delay table, and a single value cannot be right
+for both checks, because a later output lowers its setup slack but raises its hold slack. The
+chip reads both views of a corner, the early one for hold and the late one for setup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - analysis
+     - SS
+     - FF
+   * - hold (``read_liberty -min``)
+     - ``fme_ss_early.lib``
+     - ``fme_ff_early.lib``
+   * - setup (``read_liberty -max``)
+     - ``fme_ss_late.lib``
+     - ``fme_ff_late.lib``
+
+The read-back check reads them as follows, one corner per session::
+
+    read_liberty -min fme_ss_early.lib
+    read_liberty -max fme_ss_late.lib
+
+The input setup and hold arcs are the same in both views. A view read alone for both checks
+gives optimistic hold at the outputs (late view) or optimistic setup (early view).
+
+``write_timing_model`` writes the views of a corner in a session with that corner alone. It
+counts the ports' driving cell and load into every arc, so the functional constraints are used
+without ``set_driving_cell`` and ``set_load``, and it sets the OCV derates aside, so its arcs
+are nominal and start from a sharp edge at the clock pin. ``flow/timing_model.tcl`` then moves
+the arcs of each port so that a top reproduces the block's own port slack. For each port and
+check it takes two slacks of the worst path. The first is what the nominal arcs give at a top
+that sets the budgets from the reference insertion in the clock views, with the 10 fF load. The
+second is the block's own slack under the hand-off constraints, with the 5% OCV and the BUFx4
+on every input, clocks included. Input setup and hold arcs are moved by the difference. An
+output's delay is moved by the setup difference in the late view, and against the hold
+difference in the early view. ``VDD`` and ``VSS`` are made supply pins.
+
+``write_timing_model`` gives each output its latest nominal arrival. The kit's pin capacitances
+are ranges, so the earliest nominal arrival is lower even without OCV (14.5 ps at SS on
+``res_valid`` of the r20 layout). The early view therefore also takes this difference off each
+output's rise and fall tables. Note the following when using these views:
 
 * Time them with propagated clocks. With ideal clocks OpenSTA takes the block's clock tree path
   (``min_clock_tree_path`` for setup, ``max_clock_tree_path`` for hold) off arcs that already
@@ -88,9 +122,6 @@ following when using these views:
   driver is counted twice for setup and its slew is left out for hold. Both are pessimistic,
   most of all at ``mv_valid``, whose input buffer was placed 70 µm inside the block (11.1 fF at
   the pin).
-* An output has one delay table for setup and hold, and it carries the setup figure. Hold at
-  the outputs read from the views is therefore optimistic, by up to 46.8 ps at SS on the
-  results in r20. Use the block's own figure in `Port budgets`_.
 * Every view is an estimate as long as the SRAM has a typical-only model. No arc passes through
   a bank, but the clock trees drive the banks' clock pins.
 
@@ -315,7 +346,9 @@ name. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in b
 
 The read-back check (below) times two instances from the Liberty views against these budgets,
 next to the block's own port slack, timed flat from the hand-off netlist, SPEF and SDC as in
-sign-off. The worst slack of each group, in ps (r20):
+sign-off. The worst slack of each group, in ps, on the final database of r20, with the
+instances read from early and late views that the current ``flow/timing_model.tcl`` wrote from
+it:
 
 .. list-table:: Port slack at SS (setup and hold), block and each instance, r20
    :header-rows: 1
@@ -340,8 +373,8 @@ sign-off. The worst slack of each group, in ps (r20):
      - 267.1
      - 267.1
      - 103.2
-     - 150.0
-     - 150.0
+     - 102.7
+     - 102.7
    * - register port in
      - 1825.2
      - 1822.5
@@ -354,8 +387,8 @@ sign-off. The worst slack of each group, in ps (r20):
      - 1748.1
      - 1748.1
      - 103.5
-     - 132.0
-     - 132.0
+     - 102.8
+     - 102.8
    * - scan, chains 0 to 15, in
      - 406.3
      - 404.7
@@ -368,8 +401,8 @@ sign-off. The worst slack of each group, in ps (r20):
      - 405.7
      - 405.7
      - 89.2
-     - 133.4
-     - 133.4
+     - 88.5
+     - 88.5
    * - scan, chain 16, in
      - 2649.5
      - 2646.9
@@ -382,8 +415,8 @@ sign-off. The worst slack of each group, in ps (r20):
      - 2563.7
      - 2563.7
      - 169.5
-     - 204.6
-     - 204.6
+     - 168.8
+     - 168.8
 
 .. list-table:: Port slack at FF (setup and hold), block and each instance, r20
    :header-rows: 1
@@ -408,8 +441,8 @@ sign-off. The worst slack of each group, in ps (r20):
      - 371.1
      - 371.1
      - 46.7
-     - 72.7
-     - 72.7
+     - 46.1
+     - 46.1
    * - register port in
      - 1898.3
      - 1897.0
@@ -422,8 +455,8 @@ sign-off. The worst slack of each group, in ps (r20):
      - 1867.5
      - 1867.5
      - 47.9
-     - 63.2
-     - 63.2
+     - 47.2
+     - 47.2
    * - scan, chains 0 to 15, in
      - 540.4
      - 539.6
@@ -436,8 +469,8 @@ sign-off. The worst slack of each group, in ps (r20):
      - 522.6
      - 522.6
      - 45.5
-     - 71.2
-     - 71.2
+     - 44.8
+     - 44.8
    * - scan, chain 16, in
      - 2706.6
      - 2705.4
@@ -450,16 +483,15 @@ sign-off. The worst slack of each group, in ps (r20):
      - 2666.4
      - 2666.4
      - 84.4
-     - 103.4
-     - 103.4
+     - 83.7
+     - 83.7
 
 The block meets every budget at both corners, and the views agree with it within the bounds of
 the read-back check. At the inputs they read up to 5.5 ps pessimistic (register port, hold at
-SS), and at the outputs up to 2.6 ps optimistic for setup (results at SS). The hold at the
-outputs reads optimistic, as explained under `Hand-off views`_. The smallest hold margins of
-the block are at FF on the scan inputs of chains 0 to 15 (4.1 ps), the samples and vectors
-(9.1 ps) and the register port inputs (13.4 ps), so the chip must not deliver these earlier
-than its budget says.
+SS). At the outputs they read up to 2.6 ps optimistic for setup (results at SS) and up to 0.7
+ps pessimistic for hold. The smallest hold margins of the block are at FF on the scan inputs of
+chains 0 to 15 (4.1 ps), the samples and vectors (9.1 ps) and the register port inputs (13.4
+ps), so the chip must not deliver these earlier than its budget says.
 
 
 Scan chains
@@ -523,8 +555,8 @@ Read-back check
    one corner per session, for the worst setup and hold slack of each port group, and reads
    ``fme_shift.sdc`` against the same netlist at SS.
 2. At each corner, in a session of its own, it reads the kit's technology LEF, ``fme.lef`` and
-   that corner's Liberty view, and compares the pins of the two, their directions and the
-   supply pins.
+   that corner's early and late Liberty views (``-min`` and ``-max``), and compares the pins of
+   the abstract with those of each view, their directions and the supply pins.
 3. It builds a top with two instances that share ``clk``, ``cfg_clk``, both resets and
    ``scan_en``, stacks them R0 on the 2.16 µm grid with 10.8 µm between them, and checks that
    every signal pin lies on the edge and layer given above and on a chip track.
@@ -533,13 +565,18 @@ Read-back check
    nets, that every M9 pin strap lies under a chip strap of its own net and touches none of the
    other, and that ``check_power_grid`` finds both nets connected.
 5. It times the top with propagated clocks against the budgets above, and fails on any port
-   group that has no constrained path or negative slack, or whose slack differs from the
-   block's own by more than the views allow (5 ps optimistic, 25 ps pessimistic, and for hold
-   at the outputs only the lower bound).
+   group that has no constrained path or negative slack, or whose setup or hold slack differs
+   from the block's own by more than the views allow (5 ps optimistic, 25 ps pessimistic).
+   Every group is held to these bounds, inputs and outputs alike.
 
-``make check_views_selftest`` gives the check four bad inputs, and each must fail: an abstract
-with the pin ``smp_data[5]`` taken out, no SS Liberty view, the FF view delivered as the SS
-view, and the second instance mirrored (MY).
+``make check_views_selftest`` gives the check six bad inputs at SS, and each must fail:
+
+* an abstract with the pin ``smp_data[5]`` taken out
+* no early SS view
+* the FF views delivered as the SS views
+* the late SS view delivered as the early one too, so that hold at the outputs reads optimistic
+* the early SS view delivered as the late one too, so that setup at the outputs reads optimistic
+* the second instance mirrored (MY)
 
 The check does not cover:
 

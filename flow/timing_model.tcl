@@ -82,9 +82,11 @@ proc port_slacks {} {
 # at a top that sets the budgets from the reference insertion in the clock figures above, with the hand-off load. The
 # second is the block's own slack under the hand-off constraints, with their 5% OCV and the driving cell on every
 # input, clocks included. Without that cell on the clock pins, a top read input setup 10 ps better than the block at
-# SS.
-set model $views/fme_$corner.lib
-write_timing_model -scene $corner -library_name fme_$corner $model.new
+# SS. An output has one delay table, which serves setup and hold alike, so each corner gets two views. The late view,
+# for read_liberty -max, has the output delays moved to the block's setup slack, and the early view, for
+# read_liberty -min, to its hold slack. The input arcs are the same in both.
+set model $views/fme_${corner}_nominal.lib
+write_timing_model -scene $corner -library_name fme_$corner $model
 
 # Lines of the hand-off constraints that the views leave out
 set channel [open $views/fme_func.sdc]
@@ -112,6 +114,25 @@ dict for {clock reference} $reference_pins {
   dict set moves $clock output [list $late [expr {-$early}]]
 }
 set undriven [port_slacks]
+
+# Latest and earliest arrival of each output, rising and falling
+# write_timing_model gives an output its latest arrival alone. The kit's pin capacitances are ranges, so the earliest
+# arrival is lower even without OCV (14.5 ps at SS on res_valid), and the early view takes the difference off.
+set spreads {}
+foreach port [all_outputs] {
+  foreach edge {rise fall} {
+    set arrivals {}
+    foreach delay {max min} {
+      foreach path [find_timing_paths -${edge}_to $port -path_delay $delay] {
+        lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+      }
+    }
+    if {[llength $arrivals] == 2} {
+      dict set spreads [get_full_name $port] $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+    }
+  }
+}
+
 eval [lindex $data_drives 0]
 set driven [port_slacks]
 
@@ -129,15 +150,28 @@ dict for {port values} $undriven {
   foreach top_slack [list $undriven_setup $driven_hold] block_slack [lrange [dict get $block_slacks $port] 0 1] \
       move $port_moves check {setup hold} {
     if {$top_slack ne "none" && $block_slack ne "none"} {
-      dict set shifts $port $check [expr {$top_slack + $move - $block_slack}]
+      set shift [expr {$top_slack + $move - $block_slack}]
+
+      # A later output lowers setup slack but raises hold slack, so its hold shift is taken off the delay.
+      if {$direction eq "output" && $check eq "hold"} {
+        set shift [expr {-$shift}]
+      }
+      dict set shifts $port $check $shift
     }
   }
 }
 
-set channel [open $model.new]
+# An output with one of its two shifts would keep a nominal delay in one of the views.
+dict for {port checks} $shifts {
+  if {[lindex [dict get $undriven $port] 2] eq "output" && [dict size $checks] != 2} {
+    error "$port: no [expr {[dict exists $checks setup] ? "hold" : "setup"}] slack to move its delay in both views"
+  }
+}
+
+set channel [open $model]
 set text [read $channel]
 close $channel
-file delete $model.new
+file delete $model
 
 # write_timing_model lists VDD and VSS as signal inputs, so they are made supply pins of the corner's voltage.
 regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage
@@ -147,32 +181,42 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
     "pg_pin(\"$supply\") {\n      pg_type : $type;\n      voltage_name : \"$supply\";\n    }"]
 }
 if {![regexp {pg_type : primary_power} $text] || ![regexp {pg_type : primary_ground} $text]} {
-  error "$model: no supply pins"
+  error "fme_$corner: no supply pins"
 }
 
-set lines [list \
-  "/* fme at [string toupper $corner], written by flow/timing_model.tcl from [file tail $build]/final.odb and its SPEF, */" \
-  "/* with each port's arcs moved to the block's own slack under the hand-off constraints. Estimate: the clock */" \
-  "/* trees drive the SRAM banks, whose model is typical only. */"]
-set pin ""
-set check ""
-set shifted 0
-foreach line [split $text "\n"] {
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-  if {[regexp {timing_type : (\w+);} $line -> type]} {
-    set check [string map {setup_rising setup hold_rising hold rising_edge setup} $type]
+foreach view {early late} {
+  set library fme_${corner}_$view
+  set output_check [dict get {early hold late setup} $view]
+  set lines [list \
+    "/* fme at [string toupper $corner], $view view for read_liberty -[dict get {early min late max} $view], written by\
+      flow/timing_model.tcl from [file tail $build]/final.odb */" \
+    "/* and its SPEF. Each port's arcs are moved to the block's own slack under the hand-off constraints, and each */" \
+    "/* output's delay to its $output_check slack. Estimate: the clock trees drive the SRAM banks, whose model is */" \
+    "/* typical only. */"]
+  set pin ""
+  set check ""
+  set shifted 0
+  foreach line [split $text "\n"] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {timing_type : (\w+);} $line -> type]} {
+      set check [string map [list setup_rising setup hold_rising hold rising_edge $output_check] $type]
+    }
+    regexp {^\s*(\w+)\(\w*\) \{} $line -> table
+    regsub {^library \(fme_\w+\)} $line "library ($library)" line
+    if {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]
+        && $table in {rise_constraint fall_constraint cell_rise cell_fall} && [dict exists $shifts $pin $check]} {
+      set shift [dict get $shifts $pin $check]
+      if {$view eq "early" && $table in {cell_rise cell_fall}} {
+        set shift [expr {$shift - [dict get $spreads $pin [string range $table 5 end]]}]
+      }
+      set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {$value + $shift}]}] ,]
+      set line "$head$numbers$tail"
+      incr shifted
+    }
+    lappend lines $line
   }
-  regexp {^\s*(\w+)\(\w*\) \{} $line -> table
-  if {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]
-      && $table in {rise_constraint fall_constraint cell_rise cell_fall} && [dict exists $shifts $pin $check]} {
-    set shift [dict get $shifts $pin $check]
-    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {$value + $shift}]}] ,]
-    set line "$head$numbers$tail"
-    incr shifted
-  }
-  lappend lines $line
+  set channel [open $views/$library.lib w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts "$views/$library.lib: $shifted tables moved to the block's own slack"
 }
-set channel [open $model w]
-puts $channel [join $lines "\n"]
-close $channel
-puts "$model: $shifted tables moved to the block's own slack"

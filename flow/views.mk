@@ -2,8 +2,8 @@
 
 .PHONY: views pin_order check_views check_views_ss check_views_ff check_views_shift check_views_selftest
 
-VIEW_FILES := fme.gds fme.lef fme.v fme_pg.v fme.spef fme_func.sdc fme_shift.sdc fme_ss.lib fme_ff.lib \
-  fme_ss_clocks.txt fme_ff_clocks.txt fme_pins.csv fme_scan_chains.txt
+VIEW_FILES := fme.gds fme.lef fme.v fme_pg.v fme.spef fme_func.sdc fme_shift.sdc fme_ss_early.lib fme_ss_late.lib \
+  fme_ff_early.lib fme_ff_late.lib fme_ss_clocks.txt fme_ff_clocks.txt fme_pins.csv fme_scan_chains.txt
 HANDOFF_CHECK := $(BUILD)/check_views
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
@@ -31,8 +31,10 @@ $(VIEWS)/fme_%.sdc: $(BUILD)/final.odb constraints/fme_%.sdc flow/views_sdc.tcl
 	@mkdir -p $(@D) $(LOGS)
 	MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log
 
-# One session for each corner, so that neither view takes the other's clock-to-output
-$(VIEWS)/fme_%.lib $(VIEWS)/fme_%_clocks.txt: $(BUILD)/final.odb $(VIEWS)/fme_func.sdc flow/timing_model.tcl flow/views.sdc
+# One session for each corner, so that neither corner takes the other's clock-to-output. The early view serves hold
+# and the late view setup.
+$(VIEWS)/fme_%_early.lib $(VIEWS)/fme_%_late.lib $(VIEWS)/fme_%_clocks.txt: $(BUILD)/final.odb $(VIEWS)/fme_func.sdc \
+    flow/timing_model.tcl flow/views.sdc
 	CORNERS=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
 
 # Pin order, as a CSV view and as the table of the integration notes
@@ -44,7 +46,7 @@ pin_order: doc/pin_order.rst
 
 # Read-back
 # The block's own port slack, timed flat from the hand-off netlist, SPEF and SDC, and then two instances from the LEF
-# and the Liberty view of each corner against it. Shift is read for its constraints only.
+# and the early and late Liberty views of each corner against it. Shift is read for its constraints only.
 HANDOFF_BLOCK := $(VIEWS)/fme.v $(VIEWS)/fme.spef tests/handoff/block_ports.tcl tests/handoff/ports.tcl
 
 $(HANDOFF_CHECK)/block_func_%.txt: $(HANDOFF_BLOCK) $(VIEWS)/fme_func.sdc

@@ -38,16 +38,30 @@ rm "$lef/fme.lef"
 sed '/^  PIN smp_data\[5\]$/,/^  END smp_data\[5\]$/d' "$views/fme.lef" > "$lef/fme.lef"
 expect_fail "pin removed" "smp_data\[5\] is in the Liberty view but not in the LEF" VIEWS="$lef"
 
-# No SS Liberty view
+# No early SS Liberty view
 missing=$(damaged missing)
-rm "$missing/fme_ss.lib"
+rm "$missing/fme_ss_early.lib"
 expect_fail "Liberty missing" "cannot read file" VIEWS="$missing"
 
-# The FF view delivered as the SS view
+# The FF views delivered as the SS views
 swapped=$(damaged swapped)
-rm "$swapped/fme_ss.lib"
-sed 's/^library (fme_ff)/library (fme_ss)/' "$views/fme_ff.lib" > "$swapped/fme_ss.lib"
-expect_fail "FF view as SS" "setup slack .* in the block" VIEWS="$swapped"
+for view in early late; do
+    rm "$swapped/fme_ss_$view.lib"
+    sed "s/^library (fme_ff_$view)/library (fme_ss_$view)/" "$views/fme_ff_$view.lib" > "$swapped/fme_ss_$view.lib"
+done
+expect_fail "FF views as SS" "setup slack .* in the block" VIEWS="$swapped"
+
+# The late SS view delivered as the early one too, whose output delays then give optimistic hold
+late=$(damaged late)
+rm "$late/fme_ss_early.lib"
+sed 's/^library (fme_ss_late)/library (fme_ss_early)/' "$views/fme_ss_late.lib" > "$late/fme_ss_early.lib"
+expect_fail "late view as early" "results: hold slack .* in the block" VIEWS="$late"
+
+# The early SS view delivered as the late one too, whose output delays then give optimistic setup
+early=$(damaged early)
+rm "$early/fme_ss_late.lib"
+sed 's/^library (fme_ss_early)/library (fme_ss_late)/' "$views/fme_ss_early.lib" > "$early/fme_ss_late.lib"
+expect_fail "early view as late" "results: setup slack .* in the block" VIEWS="$early"
 
 # The second instance mirrored
 expect_fail "mirrored instance" "pipe1 (MY): .* pins off their edge" VIEWS="$views" ORIENTATION=MY

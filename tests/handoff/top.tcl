@@ -1,4 +1,4 @@
-# Two fme instances at the top, from the hand-off LEF and the Liberty view of one corner
+# Two fme instances at the top, from the hand-off LEF and the early and late Liberty views of one corner
 # (VIEWS, CORNER, FIGURES from block_ports.tcl, WORK; ORIENTATION of the second instance, R0 unless given)
 
 set views $::env(VIEWS)
@@ -24,50 +24,57 @@ proc fail {message} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $views/fme.lef
-read_liberty $views/fme_$corner.lib
+set libraries [list fme_${corner}_early fme_${corner}_late]
+read_liberty -min $views/[lindex $libraries 0].lib
+read_liberty -max $views/[lindex $libraries 1].lib
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_[string toupper $corner]_nldm_220122.lib.gz
 set master [[ord::get_db] findMaster fme]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block_width [$master getWidth]
 set block_height [$master getHeight]
 
-# Pins of the abstract against those of the timing view
+# Pins of the abstract against those of each timing view
 set lef_pins {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} {
     dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
   }
 }
-set liberty_pins {}
-foreach port [get_lib_pins fme_$corner/fme/*] {
-  if {[$port is_bus]} {
-    continue
-  }
-  dict set liberty_pins [get_name $port] [expr {[$port is_pwr_gnd] ? "inout" : [get_property $port direction]}]
-}
-# OpenSTA keeps no supply pins among a cell's ports, so the view's pg_pin groups are read from its text.
-set channel [open $views/fme_$corner.lib]
-set liberty_text [read $channel]
-close $channel
-foreach supply {VDD VSS} type {primary_power primary_ground} {
+foreach supply {VDD VSS} {
   set mterm [$master findMTerm $supply]
   if {$mterm eq "NULL" || [$mterm getSigType] ni {POWER GROUND}} {
     fail "the LEF has no supply pin $supply"
   }
-  if {![regexp "pg_pin\\(\"$supply\"\\) \[\{\]\\s*pg_type : $type;" $liberty_text]} {
-    fail "the Liberty view has no $type pin $supply"
-  }
 }
-foreach name [lsort -dictionary -unique [concat [dict keys $lef_pins] [dict keys $liberty_pins]]] {
-  if {![dict exists $lef_pins $name]} {
-    fail "pin $name is in the Liberty view but not in the LEF"
-  } elseif {![dict exists $liberty_pins $name]} {
-    fail "pin $name is in the LEF but not in the Liberty view"
-  } elseif {[dict get $lef_pins $name] ne [dict get $liberty_pins $name]} {
-    fail "pin $name: [dict get $lef_pins $name] in the LEF, [dict get $liberty_pins $name] in the Liberty view"
+foreach library $libraries {
+  set liberty_pins {}
+  foreach port [get_lib_pins $library/fme/*] {
+    if {[$port is_bus]} {
+      continue
+    }
+    dict set liberty_pins [get_name $port] [expr {[$port is_pwr_gnd] ? "inout" : [get_property $port direction]}]
   }
+
+  # OpenSTA keeps no supply pins among a cell's ports, so the view's pg_pin groups are read from its text.
+  set channel [open $views/$library.lib]
+  set liberty_text [read $channel]
+  close $channel
+  foreach supply {VDD VSS} type {primary_power primary_ground} {
+    if {![regexp "pg_pin\\(\"$supply\"\\) \[\{\]\\s*pg_type : $type;" $liberty_text]} {
+      fail "$library: the Liberty view has no $type pin $supply"
+    }
+  }
+  foreach name [lsort -dictionary -unique [concat [dict keys $lef_pins] [dict keys $liberty_pins]]] {
+    if {![dict exists $lef_pins $name]} {
+      fail "$library: pin $name is in the Liberty view but not in the LEF"
+    } elseif {![dict exists $liberty_pins $name]} {
+      fail "$library: pin $name is in the LEF but not in the Liberty view"
+    } elseif {[dict get $lef_pins $name] ne [dict get $liberty_pins $name]} {
+      fail "$library: pin $name is [dict get $liberty_pins $name], but [dict get $lef_pins $name] in the LEF"
+    }
+  }
+  puts "pins: [dict size $lef_pins] signal pins in the LEF, [dict size $liberty_pins] pins in $library"
 }
-puts "pins: [dict size $lef_pins] signal pins in the LEF, [dict size $liberty_pins] pins in the Liberty view"
 
 # Top netlist
 # Both instances share the clock, reset and scan enable pins, and each has its own data, register and scan ports.
@@ -337,8 +344,8 @@ dict for {group spec} $port_groups {
 
 # Slack against the block's own
 # The Liberty views carry each port's worst path, with its OCV added to all of the port's arcs, so they may be a little
-# pessimistic but never more optimistic than the tolerance. An output's one delay table carries the late delay, so its
-# hold from the view is optimistic, and is only held to the block's own figure from below.
+# pessimistic but never more optimistic than the tolerance. Hold at the outputs comes from the early view and setup
+# from the late one, and both are held to the same bounds.
 set optimism 5.0
 set pessimism 25.0
 set block_slack {}
@@ -365,13 +372,12 @@ dict for {group spec} $port_groups {
   lassign [lindex $top 0] setup0 hold0
   lassign [lindex $top 1] setup1 hold1
   foreach check {setup hold} own [list $block_setup $block_hold] pair [list [list $setup0 $setup1] [list $hold0 $hold1]] {
-    set ceiling [expr {$check eq "hold" && $direction eq "output" ? "inf" : $own + $optimism}]
     foreach pipe {0 1} slack $pair {
       if {$slack eq "none"} {
         fail "pipe${pipe} $group: no constrained $check path"
       } elseif {$slack < 0} {
         fail "pipe${pipe} $group: $check slack [show $slack] ps"
-      } elseif {$slack > $ceiling || $slack < $own - $pessimism} {
+      } elseif {$slack > $own + $optimism || $slack < $own - $pessimism} {
         fail "pipe${pipe} $group: $check slack [show $slack] ps against [show $own] ps in the block"
       }
     }
