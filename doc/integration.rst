@@ -49,9 +49,11 @@ Hand-off views
      - every signal pin with its edge, order, direction, layer and position
    * - ``fme_scan_chains.txt``
      - the flops of each scan chain in order from ``scan_in[k]``
+   * - ``fme_spares.csv``
+     - every spare cell with its master, lower-left corner (µm) and orientation
 
-Both netlists leave out tap and fill cells, which hold no devices. The block has no decap
-cells. The kit's OpenRCX rules hold one extraction corner only, so ``fme.spef`` serves both SS
+Both netlists leave out tap and fill cells, which hold no devices. The decap cells are in
+``fme_pg.v`` for chip LVS and not in ``fme.v``, since they have no signal pins. The kit's OpenRCX rules hold one extraction corner only, so ``fme.spef`` serves both SS
 and FF.
 
 **Abstract.** ``write_abstract_lef`` gives the pins, but its obstructions are the block's own
@@ -536,6 +538,34 @@ In functional mode ``scan_in`` reaches only SI pins that ``scan_en`` turns off, 
 ``scan_out`` shows the last flop of its chain, but the functional constraints still budget
 them so that no port is left unconstrained. The chip holds these ports to those budgets, or
 ties ``scan_in`` and leaves ``scan_out`` unread there.
+
+
+Spare cells
+-----------
+
+The block carries 102 groups of spare cells on a regular grid, one group near the centre of
+each tile of a 15 x 8 grid over the core, with the tiles that reach into an SRAM halo or pin
+band left out. A group has two each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one
+each of ``AOI21x1``, ``OAI21x1``, ``XOR2x1`` and ``AO22x1``, one ``SDFHx1`` scan flop and one
+``TIELOx1``, all in LVT. The kit has no 2:1 mux, so ``AO22x1`` with a spare inverter stands in
+for one. Instances are named ``spare_R_CC_N`` (grid row R, column CC, cell N of the group, and
+``_tie`` for the tie cell), and ``fme_spares.csv`` gives each one's master and place.
+
+Every input of a group is tied low through its own ``TIELOx1`` and every output is open. The
+spare flops are clocked by ``clk`` from the register tree and are on no scan chain, so they
+stay at zero in both modes.
+
+A metal-only change uses a spare like this:
+
+1. Pick the nearest group with the cells that the change needs.
+2. Cut each input that the change uses from the group's tie net (``spare_R_CC_low``).
+3. Route the new connections on M2 to M7, as the rest of the block is routed. M1 holds the
+   cell pins and rails, and M8 and M9 the supply mesh.
+4. A spare flop already has its clock, so only its ``D`` and its ``QN`` load are new. Its
+   ``SE`` and ``SI`` may stay tied, which leaves it off the chains.
+
+The chip's own ECO flow then times the change with the block's netlist, as for any other
+change inside a hard macro.
 
 
 Power

@@ -32,7 +32,7 @@ $(BUILD)/cts.key: $(BUILD)/scan.key flow/cts.tcl $(BLOCK_DIR)/clock.tcl flow/clo
 $(BUILD)/cts.odb: $(BUILD)/cts.key | $(BUILD)/scan.odb
 	$(BACKEND_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-$(BUILD)/global_route.key: $(BUILD)/cts.key flow/global_route.tcl flow/slvt_cap.tcl $(OPENROAD_FILES) FORCE
+$(BUILD)/global_route.key: $(BUILD)/cts.key flow/global_route.tcl flow/decap.tcl flow/slvt_cap.tcl $(OPENROAD_FILES) FORCE
 	$(write_key)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.key | $(BUILD)/cts.odb
@@ -44,7 +44,7 @@ $(BUILD)/route.key: $(BUILD)/global_route.key flow/route.tcl $(OPENROAD_FILES) F
 $(BUILD)/route.odb: $(BUILD)/route.key | $(BUILD)/global_route.odb
 	LD_PRELOAD=$(JEMALLOC) $(BACKEND_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-$(BUILD)/eco.key: $(BUILD)/route.key flow/eco.tcl $(BLOCK_DIR)/eco.tcl $(OPENROAD_FILES) FORCE
+$(BUILD)/eco.key: $(BUILD)/route.key flow/eco.tcl flow/reference_pins.tcl $(BLOCK_DIR)/eco.tcl $(OPENROAD_FILES) FORCE
 	$(write_key)
 
 # Post-route repair on the extracted block, with only the changed nets rerouted
@@ -67,11 +67,30 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	rm -rf $(BUILD) $(SCAN_TEST)
+	$(MAKE) tool_versions
 	$(MAKE) final gds views
 	status=0; \
 	signoff run signoff/fme.toml || status=1; \
 	$(MAKE) -k signoff_checks || status=1; \
 	exit $$status
+
+# Tools and machine of the build, for the run record
+.PHONY: tool_versions
+tool_versions:
+	@mkdir -p $(LOGS)
+	{ echo "commit      $$(git rev-parse HEAD 2>/dev/null || echo none)"; \
+	  echo "openroad    $$(openroad -version 2>/dev/null), binary sha256 $$(sha256sum $$(command -v openroad.bin || \
+	    command -v openroad) | cut -c 1-16)"; \
+	  echo "yosys       $$(yosys -V)"; \
+	  echo "klayout     $$(klayout -v)"; \
+	  echo "signoff     $$(signoff --version)"; \
+	  echo "verilator   $$(verilator --version)"; \
+	  echo "iverilog    $$(iverilog -V 2>&1 | head -1)"; \
+	  echo "jemalloc    $(if $(JEMALLOC),$(JEMALLOC),not found, glibc malloc)"; \
+	  echo "os          $$(. /etc/os-release && echo $$PRETTY_NAME), kernel $$(uname -r)"; \
+	  echo "cpu         $$(grep -m 1 'model name' /proc/cpuinfo | cut -d: -f2 | xargs), $$(nproc) cores"; \
+	  echo "memory      $$(awk '/MemTotal/ {printf "%.1f GB", $$2 / 1048576}' /proc/meminfo)"; \
+	} | tee $(LOGS)/tool_versions.txt
 
 # Targets that the sign-off command does not measure, one target each, so that make -k runs them all
 CHECKS := check_floorplan check_slvt check_clock_tree check_shift_timing_ss check_shift_timing_ff check_scan \

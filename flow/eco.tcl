@@ -66,10 +66,34 @@ proc read_extracted {database spef} {
 }
 
 # Parasitics of the routed block
-# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. Read
-# again on the extracted parasitics, it picks the register that sign-off picks. Picked on the estimates instead, it
-# left scan_in[15] 9.3 ps short of hold at FF in sign-off run r15 while this stage read it as met.
 read_extracted $build/route.odb $build/route.spef
+
+# Reference registers of the port budgets
+# The budgets count from the register nearest the mean clock arrival. Sign-off times each corner in a session of its
+# own, and with FF alone it picks another register than this session's two corners do, which moved the ports' hold
+# by up to 6 ps (scan_in[11], +10 ps here and +4.1 ps in sign-off run r20). Hold binds at FF, so this session takes
+# the registers that FF alone gives on the extracted parasitics. The port setup paths keep over 250 ps at SS.
+set words [exec env CORNERS=ff DB=$build/route.odb SPEF=$build/route.spef \
+  openroad -no_init -no_splash -exit flow/reference_pins.tcl 2>@ stderr]
+set channel [open constraints/fme_func.sdc]
+set text "set ::fme_scan_free 1\n[read $channel]"
+close $channel
+foreach clock {clk cfg_clk} {
+  if {![regexp -line "^reference $clock (\\S+)\$" $words -> pin]} {
+    error "eco: no reference register of $clock at FF"
+  }
+  puts "eco: port budgets of $clock from $pin"
+  set pattern [string map {[ \\[ ] \\]} $pin]
+  set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] \
+    $text]
+}
+if {[string first at_mean_arrival $text] >= 0} {
+  error "eco: the port budgets still call at_mean_arrival"
+}
+set flow_sdc $build/eco.sdc
+set channel [open $flow_sdc w]
+puts -nonewline $channel $text
+close $channel
 source flow/load.tcl
 report_slack $build/reports/eco_before_slack.txt
 report_electrical $build/reports/eco_before_electrical.txt

@@ -8,8 +8,8 @@ source flow/reports.tcl
 
 # Fill
 # Every row is filled, so that the wells and implants run on between cells. The filler of a gap must match its
-# neighbours' implant, so fill of every Vt is offered. Plain fill only, because decap cells placed after routing
-# can break spacing to the wires.
+# neighbours' implant, so fill of every Vt is offered. Decap went in before detailed routing, and only plain fill
+# goes in here, because decap cells placed after routing can break spacing to the wires.
 set fill_masters [list]
 foreach vt $flow_vts {
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

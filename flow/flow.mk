@@ -52,7 +52,7 @@ $(BUILD)/floorplan.key: $(BUILD)/synth.v flow/floorplan.tcl flow/scan.tcl flow/m
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
-$(BUILD)/global_place.key: $(BUILD)/floorplan.key flow/global_place.tcl $(OPENROAD_FILES) FORCE
+$(BUILD)/global_place.key: $(BUILD)/floorplan.key flow/global_place.tcl flow/spares.tcl $(OPENROAD_FILES) FORCE
 	$(write_key)
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.key | $(BUILD)/floorplan.odb

@@ -10,6 +10,9 @@ buffer_ports -inputs -outputs
 
 # Timing-driven placement
 global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+
+# Spare cells
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # Scan chains are stitched here, by location, once the block names its stitching script.

@@ -30,6 +30,9 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_final.rpt
 estimate_parasitics -global_routing
 
+# Decap
+source flow/decap.tcl
+
 # Antennas
 repair_antennas
 check_antennas

@@ -11,9 +11,19 @@ proc report_outline {file} {
   set macro_area 0.0
   set cell_count 0
   set slvt_count 0
+  set spare_count 0
+  set decap_count 0
+  set decap_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+    }
+    if {[string match DECAP* [$master getName]]} {
+      incr decap_count
+      set decap_area [expr {$decap_area + $area}]
+    }
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
@@ -34,6 +44,8 @@ proc report_outline {file} {
     [format "core                %.3f x %.3f um, %.1f um2" $core_width $core_height $core_area] \
     [format "standard cells      %d, %.1f um2" $cell_count $cell_area] \
     [format "SLVT cells          %d (%.1f%%)" $slvt_count [expr {100.0 * $slvt_count / max($cell_count, 1)}]] \
+    [format "spare cells         %d" $spare_count] \
+    [format "decap cells         %d, %.1f um2" $decap_count $decap_area] \
     [format "macros              %.1f um2" $macro_area] \
     [format "utilization         %.1f%%" [expr {100 * $utilization}]] \
     [format "core at %.0f%%        %.1f um2, %.1f x %.1f um at 1.6:1" [expr {100 * $target_utilization}] $wanted \

@@ -49,10 +49,10 @@ proc clock_root {net} {
   return $root
 }
 
-# Flops by clock
+# Flops by clock, spares aside
 set flops {clk {} cfg_clk {}}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]

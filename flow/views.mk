@@ -3,7 +3,8 @@
 .PHONY: views pin_order check_views check_views_ss check_views_ff check_views_shift check_views_selftest
 
 VIEW_FILES := fme.gds fme.lef fme.v fme_pg.v fme.spef fme_func.sdc fme_shift.sdc fme_ss_early.lib fme_ss_late.lib \
-  fme_ff_early.lib fme_ff_late.lib fme_ss_clocks.txt fme_ff_clocks.txt fme_pins.csv fme_scan_chains.txt
+  fme_ff_early.lib fme_ff_late.lib fme_ss_clocks.txt fme_ff_clocks.txt fme_pins.csv fme_scan_chains.txt \
+  fme_spares.csv
 HANDOFF_CHECK := $(BUILD)/check_views
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
@@ -12,7 +13,7 @@ $(VIEWS)/fme.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/fme.lef $(VIEWS)/fme.v $(VIEWS)/fme_pg.v &: $(BUILD)/final.odb flow/views.tcl
+$(VIEWS)/fme.lef $(VIEWS)/fme.v $(VIEWS)/fme_pg.v $(VIEWS)/fme_spares.csv &: $(BUILD)/final.odb flow/views.tcl
 	@mkdir -p $(@D) $(LOGS)
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
 

@@ -123,7 +123,24 @@ close $channel
 file delete $views/fme_abstract.lef
 
 # Netlists
-# Tap and fill cells hold no devices, so both netlists leave them out. Decap cells do, so the LVS netlist would
-# keep them (the block has none).
+# Tap and fill cells hold no devices, so both netlists leave them out. Decap cells do, so the LVS netlist keeps
+# them.
 write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $views/fme.v
 write_verilog -include_pwr_gnd -remove_cells [list TAPCELL* FILLER*] $views/fme_pg.v
+
+# Spare cells, for metal-only changes at the chip
+set spares [list]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend spares [format "%s,%s,%.3f,%.3f,%s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+  }
+}
+if {![llength $spares]} {
+  error "the block has no spare cells"
+}
+set channel [open $views/fme_spares.csv w]
+puts $channel "instance,master,x_um,y_um,orientation"
+puts $channel [join [lsort -dictionary $spares] "\n"]
+close $channel

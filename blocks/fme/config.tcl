@@ -61,6 +61,22 @@ set place_pad 0
 set repair_setup_margin 20
 set scan_stitch_script ""
 
+# Spare cells
+# A group at each point of a 15 x 8 grid, tied low with its outputs open. The kit has no MUX2, so AO22x1 and a spare
+# inverter stand in for one.
+set spare_group {INVx2 INVx2 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 XOR2x1 AO22x1 SDFHx1}
+set spare_columns 15
+set spare_rows 8
+
+# Decap
+# Placed in the row gaps of bins of decap_bin um whose cells fill at most decap_density_max of the rows, and leaving
+# decap_keep of each gap free for the post-route repair.
+set decap_masters {DECAPx10 DECAPx6 DECAPx4}
+set decap_bin 10.8
+set decap_density_max 0.7
+set decap_keep 0.4
+set decap_keep_sites 8
+
 # Scan and clock gates
 # A clock gate drives at most gate_cluster_size sinks, placed among them, and the scan chains take the flops of one
 # gate or cluster in a row.

@@ -1,5 +1,6 @@
 # Damages a copy of a placed database so that the floorplan check must fail on it:
-# one SRAM turned to face away from the channel, and one standard cell moved into an SRAM's halo.
+# one SRAM turned to face away from the channel, one standard cell moved into an SRAM's halo, and one spare gate
+# left without dont_touch.
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -21,6 +22,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {[$box xMax] + 100}] [$box yMin]
+    break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
     break
   }
 }

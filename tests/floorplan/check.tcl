@@ -238,19 +238,64 @@ foreach supply {VDD VSS} {
   judge layers/$supply [expr {$layers eq $supply_pin_layers}] "supply pins on [expr {[llength $layers] ? $layers : {no layer}}] (target $supply_pin_layers)"
 }
 
+# Spare cells: a grid of groups whose gates are dont_touch, none in a macro halo or pin band
+set spare_groups {}
+set spare_gates 0
+set loose {}
+set misplaced {}
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+_\d+)_} [$inst getName] -> group]} {
+    continue
+  }
+  dict set spare_groups $group 1
+  if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    incr spare_gates
+    if {![$inst isDoNotTouch]} {
+      lappend loose [$inst getName]
+    }
+  }
+  set box [$inst getBBox]
+  foreach keep $keepouts {
+    lassign $keep x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      lappend misplaced [$inst getName]
+      break
+    }
+  }
+}
+judge spares [expr {$spare_gates > 0 && ![llength $loose] && ![llength $misplaced]}] \
+  "[dict size $spare_groups] groups, $spare_gates gates, [llength $loose] gates without dont_touch[expr {[llength $loose] ? " (first: [lindex $loose 0])" : ""}], [llength $misplaced] cells in a halo or pin band"
+
 # Scan: every flop a scan flop; chains once stitched
+# Spare flops are scan flops, clocked by clk and kept off the chains with their inputs tied low.
 set flops 0
+set spare_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match "SDF*" $master]} {
     incr flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    }
   } elseif {[string match "DFF*" $master] || [string match "DHL*" $master] || [string match "DLL*" $master]} {
     lappend plain [$inst getName]
   }
 }
 judge scan/flops [expr {$flops > 0 && ![llength $plain]}] \
-  "$flops scan flops, [llength $plain] other storage cells[expr {[llength $plain] ? " (first: [lindex $plain 0])" : ""}]"
+  "$flops scan flops ($spare_flops spares), [llength $plain] other storage cells[expr {[llength $plain] ? " (first: [lindex $plain 0])" : ""}]"
 
 # A chain is traced from its scan_out port back through SI pins to its scan_in port.
 proc chain_length {block index} {
@@ -311,8 +356,8 @@ if {$stage eq "place"} {
       incr total $length
     }
   }
-  judge scan/chains [expr {$broken == 0 && $total == $flops}] \
-    "[expr {$chains_clk + $chains_cfg}] chains, lengths $lengths, $total of $flops scan flops on chains"
+  judge scan/chains [expr {$broken == 0 && $total == $flops - $spare_flops}] \
+    "[expr {$chains_clk + $chains_cfg}] chains, lengths $lengths, $total of [expr {$flops - $spare_flops}] scan flops other than spares on chains"
 }
 
 if {$failures} {
