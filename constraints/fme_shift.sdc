@@ -16,17 +16,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# Scan enable
-# Shift holds scan_en high, so that every flop takes its SI input and every clock gate passes its clock.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive and load of every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# clk ports and scan chains 0 to 15, 30% of the shift period each way
+# clk ports, scan chains 0 to 15 and the scan enable, 30% of the shift period each way
+# scan_en is left free and timed like the other shift inputs, so that its change between shift and capture is checked
+# at every SE pin of a flop and of a clock gate. Its one budget counts from clk, also at the SE pins of chain 16 and
+# the other registers on cfg_clk, which are timed from clk to cfg_clk on the common edge of the two shift clocks.
 set outside [at_mean_arrival clk]
-set clk_inputs [get_ports {smp_* mv_*}]
+set clk_inputs [get_ports {smp_* mv_* scan_en}]
 set clk_outputs [get_ports res_*]
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend clk_inputs [get_ports scan_in[$chain]]
@@ -54,8 +53,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # Register port crossings
-# The two clocks stay unrelated in shift. The synchronizers and held registers of fme_cfg are bounded as in the
-# functional mode, instead of being timed between the clocks.
+# The synchronizers and held registers of fme_cfg keep the bounds of the functional mode, where the two clocks are
+# unrelated, rather than being timed on the common shift edge.
 set clk_sync [get_pins u_cfg/u_request_sync/meta_reg/D]
 set cfg_sync [get_pins u_cfg/u_acknowledge_sync/meta_reg/D]
 set clk_qualified [get_pins {u_cfg/access_write_reg/D u_cfg/access_address*_reg/D u_cfg/access_write_data*_reg/D}]

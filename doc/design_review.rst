@@ -85,7 +85,7 @@ Covering runs are named as the testbench runs them (``workload``, ``switch``, ``
        paths between gated flops stayed untimed and unrepaired for hold while sign-off times
        them at FF.
      - medium
-     - The flow's SDC leaves ``scan_en`` free. Only sign-off's ``shift`` mode sets it to 1.
+     - The flow's SDC leaves ``scan_en`` free, and so does sign-off's ``shift`` mode.
      - sign-off ``shift`` mode hold at FF. Scan shift simulation through every chain (``tests/scan/shift.sh``)
    * - R8
      - An ``rst_n`` taking effect at beat 2 of a result frame left mode decision with two beats
@@ -110,10 +110,10 @@ Covering runs are named as the testbench runs them (``workload``, ``switch``, ``
        and the scan-in paths of every flop behind a clock gate go untimed at sign-off. A hold
        miss on such a path would break a chain on silicon without any check failing.
      - medium
-     - An own script in ``make signoff`` times the final netlist with its SPEF in shift mode
-       with ``scan_en`` free, at SS and FF, and fails on any scan-in setup or hold miss and on
-       any scan flop without a clock.
-     - ``tests/backend/shift_timing.tcl`` in ``make signoff``, at SS and FF on the routed netlist
+     - Sign-off's ``shift`` mode leaves ``scan_en`` free and gives it the shift budget of the
+       other inputs, so every SI pin and every SE pin of a flop or a clock gate is timed, and a
+       scan flop without a clock fails the ``constrained`` check.
+     - sign-off ``slack`` in mode ``shift`` at SS and FF, and ``constrained``
    * - R11
      - What ``cfg_req`` does after ``cfg_ack`` was open. A master that kept ``cfg_req`` high,
        or raised it again at once, could get a second acknowledge for one access, or have a
@@ -172,7 +172,7 @@ Covering runs are named as the testbench runs them (``workload``, ``switch``, ``
      - The plan no longer claims SI holds without delay cells. The flow SDC leaves ``scan_en``
        free, so the tree stage, routing and the post-route repair repair SI hold at FF with the
        other hold paths. No lockup latch is needed within one clock.
-     - ``tests/backend/shift_timing.tcl`` at SS and FF, and sign-off ``slack`` hold in both modes
+     - sign-off ``slack`` in both modes, setup and hold at SS and FF
    * - R18
      - Slew at the clock pins behind a clone is neither repaired nor measured in shift mode,
        where SE held at 1 passes no edge in OpenSTA.

@@ -62,10 +62,9 @@ full height. The supply pins keep their M9 straps only.
 
 **Constraints.** The port budgets count from the register whose clock arrives nearest the
 mean, which the project's SDC finds with a helper of the sign-off tools. The hand-off copies
-name that register instead, as found on the extracted layout at SS and FF with each mode's case
-analysis, and set the clocks propagated. They are written by ``flow/views_sdc.tcl`` and name
-different registers in the two modes, because with ``scan_en`` held at 1 OpenSTA passes no
-clock through the clock gates.
+name that register instead, as found on the extracted layout at SS and FF, and set the clocks
+propagated. They are written by ``flow/views_sdc.tcl``, and both modes name the same two
+registers.
 
 **Timing views.** ``write_timing_model`` writes each Liberty view in a session with its corner
 alone. It counts the ports' driving cell and load into every arc, so the functional constraints
@@ -309,7 +308,7 @@ name. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in b
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``func``
      - 0 to 1.2 ns of ``cfg_clk``
-   * - every port on a clock
+   * - every port on a clock, and ``scan_en``
      - ``shift``
      - input and output delay 0 to 3.0 ns (30% of the 10 ns shift period)
 
@@ -495,10 +494,13 @@ Every scan flop has an inverted output only, so a bit that enters a chain of L f
 after L shift cycles, inverted when L is odd. Loading the longest chain (chain 0) takes 656
 cycles, 6.56 µs at 100 MHz.
 
-``scan_en`` is held low in functional operation. Both sign-off modes hold it constant (0 in
-``func``, 1 in ``shift``), so its transitions are not signed off. The chip switches it only
-while both clocks are stopped, or at least one full shift period (10 ns) before the next clock
-edge, and keeps it low whenever the block runs at speed.
+``scan_en`` is held low in functional operation, and the ``func`` mode holds it at 0. In the
+``shift`` mode it is timed like the other shift inputs, 0 to 3.0 ns of ``clk``, so sign-off
+times its change between shift and capture at the SE pin of every flop and clock gate. That
+one budget also covers chain 16 and the other registers on ``cfg_clk``, which are timed from
+``clk`` on the common edge. The chip therefore drives ``scan_en`` within the budget of ``clk``,
+pulses ``cfg_clk`` on the same edge as ``clk`` while it shifts and captures, and keeps
+``scan_en`` low whenever the block runs at speed.
 
 In functional mode ``scan_in`` reaches only SI pins that ``scan_en`` turns off, and
 ``scan_out`` shows the last flop of its chain, but the functional constraints still budget
@@ -550,8 +552,8 @@ The check does not cover:
 * routing at the chip level, and with it pin access, DRC and antennas outside the block
 * the chip's IR drop, electromigration and supply noise, since it only checks connectivity
 * coupling between chip wires and the block
-* port timing in the ``shift`` mode, which OpenSTA cannot time through the clock gates while
-  ``scan_en`` is held, and the transitions of ``scan_en``
+* port timing in the ``shift`` mode, which the check reads for its constraints only and
+  sign-off times
 * the asynchronous resets and the crossing between ``clk`` and ``cfg_clk``, which stay inside
   the block
 * a real chip clock tree, since the clock pins of both instances get the same sharp edge

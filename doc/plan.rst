@@ -311,7 +311,7 @@ Clocks, resets and crossings
      - the port side of ``fme_cfg`` only, asynchronous to ``clk``
    * - both, mode ``shift``
      - 10 ns
-     - scan shift with ``scan_en`` = 1
+     - scan shift and capture, with ``scan_en`` free
 
 A register access crosses by a four-phase level handshake. The request level goes from
 ``cfg_clk`` to ``clk`` through an ``fme_sync`` two-flop synchronizer, and the acknowledge level
@@ -356,15 +356,21 @@ on a clock edge, so every gate's enable is also true while its domain's reset is
 Every flop is a scan flop (``SDFH``, inverted output only, so chains invert). There are 16
 chains on ``clk`` and one on ``cfg_clk``, stitched by location after placement. The flow's SDC
 leaves ``scan_en`` free, so that shift paths through clock gates are timed and repaired for
-hold, because an ICG with SE held at 1 passes no edge in OpenSTA. Sign-off's ``shift`` mode
-holds ``scan_en`` at 1.
+hold.
 
-Because of that, sign-off's ``shift`` mode does not time the scan-in paths of the flops behind
-a clock gate. Those paths are timed by a script of our own in ``make signoff``: the final
-netlist with its extracted parasitics, the shift clocks, and ``scan_en`` left free rather than
-held by case analysis, at SS and FF. It fails on any scan-in setup or hold violation and on any
-scan flop that has no clock. A scan shift simulation of the final netlist shifts a pattern
-through every chain as well.
+The ``func`` mode holds ``scan_en`` at 0. The ``shift`` mode runs both clocks at 10 ns and
+leaves ``scan_en`` free. It is timed like every other port on a clock in that mode, with an
+input delay of 0 to 3.0 ns (30% of the period) from the ``clk`` reference register. Sign-off
+then checks setup and hold at SS and FF at every SI pin, at the SE pin of every flop and at the
+SE pin of every clock gate, and so times the change of ``scan_en`` between shift and capture as
+well as the shift itself. The SE pins of chain 16 and of the other registers on ``cfg_clk`` are
+timed from ``clk`` to ``cfg_clk`` on the common edge of the two shift clocks, so the chip must
+pulse both clocks together while it shifts and captures.
+
+We keep no shift-timing script of our own. Sign-off's ``slack`` check in the ``shift`` mode
+times every SI, SE and clock-gate SE pin at SS and FF, and its ``constrained`` check fails on
+any register without a clock, which covers all that such a script would check. A scan shift
+simulation of the final netlist shifts a pattern through every chain as well.
 
 Clock trees
 ~~~~~~~~~~~

@@ -74,8 +74,7 @@ signoff:
 	exit $$status
 
 # Targets that the sign-off command does not measure, one target each, so that make -k runs them all
-CHECKS := check_floorplan check_slvt check_clock_tree check_shift_timing_ss check_shift_timing_ff check_scan \
-  check_views
+CHECKS := check_floorplan check_slvt check_clock_tree check_scan check_views
 .PHONY: $(CHECKS)
 signoff_checks: $(CHECKS)
 
@@ -88,17 +87,12 @@ check_slvt: $(BUILD)/final.odb
 check_clock_tree: $(BUILD)/final.odb
 	DB=$< SPEF=$(BUILD)/final.spef $(OPENROAD) tests/backend/clock_tree.tcl 2>&1 | tee $(LOGS)/$@.log
 
-# A static pattern, since make looks up no implicit rule for a phony target and would skip the check in silence
-check_shift_timing_ss check_shift_timing_ff: check_shift_timing_%: $(VIEWS)/fme.v $(VIEWS)/fme.spef
-	CORNERS=$* NETLIST=$(VIEWS)/fme.v SPEF=$(VIEWS)/fme.spef $(OPENROAD) tests/backend/shift_timing.tcl 2>&1 | \
-	  tee $(LOGS)/$@.log
-
 check_scan: $(VIEWS)/fme.v
 	SCAN_WORK=$(SCAN_TEST) tests/scan/shift.sh $< $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/$@.log
 
 # Each of those checks failing on a bad input
-backend_selftest: $(BUILD)/final.odb $(BUILD)/scan.odb $(VIEWS)/fme.spef check_views_selftest
-	tests/backend/selftest.sh $(BUILD)/final.odb $(BUILD)/scan.odb $(VIEWS)/fme.v $(VIEWS)/fme.spef
+backend_selftest: $(BUILD)/final.odb $(BUILD)/scan.odb $(VIEWS)/fme.v check_views_selftest
+	tests/backend/selftest.sh $(BUILD)/final.odb $(BUILD)/scan.odb
 	SCAN_WORK=$(SCAN_TEST) tests/scan/selftest.sh $(VIEWS)/fme.v $(BUILD)/scan_chains.txt
 	DB=$(BUILD)/place.odb tests/floorplan/selftest.sh
 

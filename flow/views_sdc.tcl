@@ -13,8 +13,7 @@ foreach corner $flow_corners {
 # Reference registers
 # The port budgets count from the register nearest the mean clock arrival, which the project's SDC finds with a helper
 # of the sign-off tools. The chip has no such helper, so the register is looked up here on the extracted layout, at
-# every corner and with this mode's case analysis, and named in the copy. With scan_en held at 1, OpenSTA passes no
-# clock through the clock gates, so shift takes another register than the functional mode.
+# every corner, and named in the copy.
 set references {}
 foreach clock {clk cfg_clk} {
   set words [at_mean_arrival $clock]

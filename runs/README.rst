@@ -261,3 +261,16 @@ working tree while the engine was still being written; its unit boundaries and s
      - 0, drc passed
      - 10,629
      - `r20_release <r20_release.rst>`_
+   * - r21
+     - d8b5d81 and the new ``shift`` SDC, r20 layout
+     - ``scan_en`` timed in ``shift`` at every SE pin of a flop and a clock gate, and the own shift-timing script
+       dropped. Slack, constrained, sdc, exceptions, clocks and crossings pass
+     - 2
+     - 73,454
+     - +28.1
+     - 0
+     - +4.1
+     - 0
+     - not run
+     - 10,629
+     - `r21_shift_enable <r21_shift_enable.rst>`_

@@ -6,7 +6,7 @@ fme,cell_area_um2,10628.5
 fme,core_area_um2,20969.1
 fme,die_area_um2,23615.4
 fme,excepted_endpoints,308
-fme,exceptions,14
+fme,exceptions,13
 fme,hold_slack_ns,0.004113
 fme,latency_over_interval,37
 fme,latency_spread,0
@@ -16,5 +16,5 @@ fme,period_ns,1
 fme,power_mw,72.2597
 fme,setup_slack_ns,0.02812
 fme,synth_cells,66003
-fme,timed_endpoints,44632
+fme,timed_endpoints,55906
 fme,wire_length_um,386376

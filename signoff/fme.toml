@@ -48,8 +48,7 @@ workload = "test=workload"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "each reset pin reaches only its own two-flop synchronizer"
+reason = "each reset pin reaches only its own two-flop synchronizer, in shift as well, where scan_en is free"
 
 [[crossing]]
 scheme = "synchroniser"

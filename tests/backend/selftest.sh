@@ -1,10 +1,8 @@
 #!/usr/bin/env bash
-# Each back-end check must fail on a bad input (selftest.sh FINAL_DB UNTREED_DB NETLIST SPEF)
+# Each back-end check must fail on a bad input (selftest.sh FINAL_DB UNTREED_DB)
 set -euo pipefail
 final_db=${1:?final database}
 untreed_db=${2:?database before the clock tree}
-netlist=${3:?final netlist}
-spef=${4:?parasitics}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 openroad=(openroad -no_init -no_splash -exit)
@@ -33,18 +31,5 @@ expect_fail slvt "$work/slvt.log" "SLVT FAIL" env DB="$work/slvt.odb" "${openroa
 # The block before its clock tree, one net of two thousand flops from the pin
 expect_fail "clock tree" "$work/clock.log" "CLOCK TREE FAIL" \
     env DB="$untreed_db" CORNERS=ss "${openroad[@]}" tests/backend/clock_tree.tcl
-
-# A scan flop whose clock pin is left open
-python3 - "$netlist" "$work/open_clock.v" <<'PYTHON'
-import re
-import sys
-
-text = open(sys.argv[1]).read()
-match = re.search(r"SDFHx\w+ [^(]+\(\.CLK\(([^)]*)\)", text)
-start, end = match.span(1)
-open(sys.argv[2], "w").write(text[:start] + text[end:])
-PYTHON
-expect_fail "shift timing" "$work/shift.log" "has no clock" \
-    env NETLIST="$work/open_clock.v" SPEF="$spef" CORNERS=ss "${openroad[@]}" tests/backend/shift_timing.tcl
 
 exit $((failures > 0))
