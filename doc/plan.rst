@@ -530,6 +530,68 @@ The window file and its buses are the hot spot. The review estimated about 34% o
 tracks over the file taken before the lane wiring, with no overflow shown, so the file gets a
 placement density limit around it if the first placement shows congestion.
 
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+A logic fix found after the base layers are made can only be done in metal, so the block
+carries spare gates. Right after global placement, ``flow/spares.tcl`` drops a group of spares
+at the centre of each tile of a 15 x 8 grid over the core, which puts the groups about 12 µm
+apart east-west and 14 µm north-south. A group whose two rows would touch an SRAM halo or pin
+band is left out, which removes 18 of the 120 points and leaves 102 groups. The legalizer then
+moves each cell by 0.3 µm on average. Each group holds these cells, all in LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - inversion, buffering, and the select inversion of a mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small function
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - and-or terms, comparisons
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with a spare inverter, because the kit has no MUX2
+   * - ``SDFHx1``
+     - 1
+     - a register
+   * - ``TIELOx1``
+     - 1
+     - the group's tie-off
+
+That is 14 cells a group and 1,428 in all, about 1.9% of the placed cells. Every input is tied
+low through the group's own tie cell and every output is left open. The gates and tie cells are
+``dont_touch``, so repair never resizes or removes them. The spare flops are not, because the
+tree builder stops on a ``dont_touch`` flop. They are clocked by ``clk`` from the register tree,
+so that a fix that needs a register finds its clock already there, and they are kept off the
+scan chains, so that taking one into use breaks no chain. The floorplan check counts them apart.
+Its scan line gives the number of scan flops and how many of them are spares, and its chain
+line requires every other scan flop to be on a chain. Its spare line fails on a spare gate
+without ``dont_touch`` and on any spare in a halo or pin band.
+
+A metal-only change cuts the inputs that it needs from the group's tie net and routes the new
+connections on M2 to M7, the block's signal layers. ``fme_spares.csv`` lists every spare with
+its master and place (see the integration notes).
+
+Decap goes in at the end of the global route stage, after the last placement change before
+routing, so that the router sees it. ``flow/decap.tcl`` cuts the core into bins of 10.8 µm and
+leaves out every bin whose cells fill more than 70% of its rows, and the SRAM pin bands, which
+are kept for the hold buffers at the banks' inputs. In the other bins it puts ``DECAPx10``,
+``DECAPx6`` and ``DECAPx4`` cells into each row gap, abutting the cell on the gap's left and in
+that cell's Vt so that the implants run on. The right-hand 40% of each gap, and at least 8 sites,
+stays free for the buffers of the post-route repair, which are placed next to the cells that
+they drive. Plain filler closes the rest of every row after routing, as before.
+In run r22 that gave 7,270 decap cells with 1,521.3 µm², about 7% of the core, and 30 bins were
+too full for any. Decap cells have no signal pins, so global routing and its overflow do not see
+them, and the router sees them only as cell shapes on M1.
+
 
 Timing and implementation
 -------------------------
