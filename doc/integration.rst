@@ -7,11 +7,18 @@ edge from the integer search, sends results from its east edge to mode decision,
 clocks, resets, register port and scan pins on the south edge. The chip team places and
 connects both instances without opening them.
 
-Every figure here was measured on the final database of release run r20 (commit ``b9f86b7``),
+Every figure here was measured on the final database of release run r24 (commit ``d08ddd5``),
 either by our own scripts on the routed block and its views or, where the text says so, by
 sign-off. That run built the block with one ``make signoff`` from a clean checkout and ended
 ``SIGNOFF PASS fme: 28 passed``, and the read-back check of the views below passed at SS and
 FF.
+
+The views to integrate are those that the release run built. A rebuild of the same commit on
+this machine repeats them exactly, since every stage is deterministic at its fixed thread count
+(run r23). A rebuild on another machine matched release 1.0 to global routing but not after
+detailed routing, by a few picoseconds of slack, so a rebuilt block must be signed off on its
+own before its views replace these. Each release run records its tool versions and machine in
+``build/fme/logs/tool_versions.txt``.
 
 
 Hand-off views
@@ -211,7 +218,7 @@ block, for example with M8 straps north and south of it. In the chip's M9 grid, 
 origin x0 is legal when a chip VSS strap is centred at x0 + 8.32 µm.
 
 The block's static IR drop measured 1.437% on VDD and 1.301% on VSS (10.1 mV and 9.1 mV) in
-the sign-off run r20, fed at its M9 pins, with 7.5 mW for each SRAM bank (its Liberty power on
+the sign-off run r24, fed at its M9 pins, with 7.5 mW for each SRAM bank (its Liberty power on
 the workload and the 2 mW that the limits add), so it is an estimate. Block and chip drops add
 up and the limit is 2% per rail, so the chip's grid must keep its own drop, from its supply to
 the block's M9 pins, within 0.56% on VDD and 0.69% on VSS (3.9 mV and 4.8 mV at 0.7 V, rounded
@@ -256,10 +263,10 @@ Insertion delay
 
 Each instance has its own clock trees, each from a BUFx16f root. The table gives the insertion
 delay from a sharp edge at the pin to the registers (SRAM banks aside), with propagated clocks
-and the extracted parasitics, as ``flow/timing_model.tcl`` writes it to the clock views (r20).
+and the extracted parasitics, as ``flow/timing_model.tcl`` writes it to the clock views (r24).
 Earliest and latest count the 5% OCV, and the mean is over the midpoints.
 
-.. list-table:: Insertion delay at the registers (ps), r20
+.. list-table:: Insertion delay at the registers (ps), r24
    :header-rows: 1
    :widths: 16 12 12 12 12 36
 
@@ -270,32 +277,34 @@ Earliest and latest count the 5% OCV, and the mean is over the midpoints.
      - registers
      - reference register (early to late)
    * - ``clk``, SS
-     - 166.0
-     - 200.5
-     - 254.9
-     - 10,342
-     - 184.2 to 216.6
+     - 166.3
+     - 200.4
+     - 257.2
+     - 10,444
+     - 184.3 to 216.5
    * - ``clk``, FF
      - 105.3
-     - 127.3
-     - 170.5
-     - 10,342
-     - 117.3 to 137.2
+     - 126.7
+     - 172.1
+     - 10,444
+     - 116.8 to 136.5
    * - ``cfg_clk``, SS
      - 62.4
-     - 77.0
-     - 93.7
+     - 77.4
+     - 94.3
      - 122
-     - 72.1 to 85.5
+     - 72.7 to 86.3
    * - ``cfg_clk``, FF
      - 41.5
-     - 50.5
-     - 60.4
+     - 51.0
+     - 61.0
      - 122
-     - 47.2 to 55.7
+     - 47.8 to 56.4
 
-With a BUFx4 driving the pin, as sign-off has it, the mean ``clk`` arrival was 226.8 ps at SS in
-the sign-off run r20, and the project's clock tree check found the latest clock pin at 283.5 ps.
+The ``clk`` registers include the 102 spare flops.
+
+With a BUFx4 driving the pin, as sign-off has it, the mean ``clk`` arrival was 226.9 ps at SS in
+the sign-off run r24, and the project's clock tree check found the latest clock pin at 285.9 ps.
 
 The port budgets count from the reference register, so the chip balances each instance's
 ``clk`` pin as a sink whose own insertion is the block's mean: the integer search registers
@@ -306,9 +315,9 @@ two instances exchange no signals, so skew between them costs nothing inside the
 Liberty views carry the internal tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on each clock pin.
 
-The block meets its own skew target at its ports. In the sign-off run r20 every port register
-of ``clk`` lay within 21.1 ps of the mean ``clk`` arrival at SS and within 29.2 ps at FF,
-against a limit of 50 ps. Those of ``cfg_clk`` lay within 9.1 ps at SS and 5.4 ps at FF.
+The block meets its own skew target at its ports. In the sign-off run r24 every port register
+of ``clk`` lay within 20.9 ps of the mean ``clk`` arrival at SS and within 11.9 ps at FF,
+against a limit of 50 ps. Those of ``cfg_clk`` lay within 9.3 ps at SS and 5.8 ps at FF.
 
 
 Port budgets
@@ -347,11 +356,10 @@ name. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in b
 
 The read-back check (below) times two instances from the Liberty views against these budgets,
 next to the block's own port slack, timed flat from the hand-off netlist, SPEF and SDC as in
-sign-off. The worst slack of each group, in ps, on the final database of r20, with the
-instances read from early and late views that the current ``flow/timing_model.tcl`` wrote from
-it:
+sign-off. The worst slack of each group, in ps, on the final database of r24, with the
+instances read from its early and late views:
 
-.. list-table:: Port slack at SS (setup and hold), block and each instance, r20
+.. list-table:: Port slack at SS (setup and hold), block and each instance, r24
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -363,63 +371,63 @@ it:
      - pipe 0
      - pipe 1
    * - samples and vectors
-     - 285.2
-     - 282.4
-     - 282.4
-     - 54.1
-     - 49.2
-     - 49.2
-   * - results
-     - 264.5
-     - 267.1
-     - 267.1
-     - 103.2
-     - 102.7
-     - 102.7
-   * - register port in
-     - 1825.2
-     - 1822.5
-     - 1822.5
+     - 306.8
+     - 304.0
+     - 304.0
      - 45.6
-     - 40.1
-     - 40.1
+     - 40.4
+     - 40.4
+   * - results
+     - 276.1
+     - 278.7
+     - 278.7
+     - 95.6
+     - 94.9
+     - 94.9
+   * - register port in
+     - 1826.1
+     - 1823.4
+     - 1823.4
+     - 37.1
+     - 32.2
+     - 32.2
    * - register port out
-     - 1747.4
-     - 1748.1
-     - 1748.1
-     - 103.5
-     - 102.8
-     - 102.8
+     - 1728.3
+     - 1729.1
+     - 1729.1
+     - 103.1
+     - 102.4
+     - 102.4
    * - scan, chains 0 to 15, in
-     - 406.3
-     - 404.7
-     - 404.7
-     - 13.2
-     - 9.2
-     - 9.2
+     - 439.7
+     - 436.7
+     - 436.7
+     - 17.0
+     - 13.0
+     - 13.0
    * - scan, chains 0 to 15, out
-     - 404.6
-     - 405.7
-     - 405.7
-     - 89.2
-     - 88.5
-     - 88.5
+     - 393.5
+     - 394.3
+     - 394.3
+     - 90.6
+     - 89.9
+     - 89.9
    * - scan, chain 16, in
-     - 2649.5
-     - 2646.9
-     - 2646.9
-     - 33.6
-     - 29.4
-     - 29.4
+     - 2647.3
+     - 2644.6
+     - 2644.6
+     - 34.9
+     - 30.6
+     - 30.6
    * - scan, chain 16, out
-     - 2562.8
-     - 2563.7
-     - 2563.7
-     - 169.5
-     - 168.8
-     - 168.8
+     - 2542.2
+     - 2543.2
+     - 2543.2
+     - 186.2
+     - 185.5
+     - 185.5
 
-.. list-table:: Port slack at FF (setup and hold), block and each instance, r20
+.. list-table:: Port slack at FF (setup and hold), block and each instance, r24
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -431,68 +439,68 @@ it:
      - pipe 0
      - pipe 1
    * - samples and vectors
-     - 416.7
-     - 415.3
-     - 415.3
-     - 9.1
-     - 7.0
-     - 7.0
+     - 423.4
+     - 422.0
+     - 422.0
+     - 9.9
+     - 7.8
+     - 7.8
    * - results
-     - 369.0
-     - 371.1
-     - 371.1
-     - 46.7
-     - 46.1
-     - 46.1
+     - 377.2
+     - 379.3
+     - 379.3
+     - 43.1
+     - 42.3
+     - 42.3
    * - register port in
-     - 1898.3
-     - 1897.0
-     - 1897.0
-     - 13.4
-     - 11.1
-     - 11.1
+     - 1898.5
+     - 1897.2
+     - 1897.2
+     - 10.1
+     - 8.1
+     - 8.1
    * - register port out
-     - 1866.6
-     - 1867.5
-     - 1867.5
-     - 47.9
-     - 47.2
-     - 47.2
+     - 1861.9
+     - 1862.7
+     - 1862.7
+     - 47.5
+     - 46.8
+     - 46.8
    * - scan, chains 0 to 15, in
-     - 540.4
-     - 539.6
-     - 539.6
-     - 4.1
-     - 2.5
-     - 2.5
+     - 541.2
+     - 540.3
+     - 540.3
+     - 12.7
+     - 11.1
+     - 11.1
    * - scan, chains 0 to 15, out
-     - 521.6
-     - 522.6
-     - 522.6
-     - 45.5
-     - 44.8
-     - 44.8
+     - 525.2
+     - 526.1
+     - 526.1
+     - 46.9
+     - 46.2
+     - 46.2
    * - scan, chain 16, in
-     - 2706.6
-     - 2705.4
-     - 2705.4
-     - 16.1
-     - 14.3
-     - 14.3
+     - 2705.1
+     - 2703.9
+     - 2703.9
+     - 17.5
+     - 15.8
+     - 15.8
    * - scan, chain 16, out
-     - 2665.6
-     - 2666.4
-     - 2666.4
-     - 84.4
-     - 83.7
-     - 83.7
+     - 2655.7
+     - 2656.5
+     - 2656.5
+     - 93.0
+     - 92.1
+     - 92.1
 
 The block meets every budget at both corners, and the views agree with it within the bounds of
-the read-back check. At the inputs they read up to 5.5 ps pessimistic (register port, hold at
-SS). At the outputs they read up to 2.6 ps optimistic for setup (results at SS) and up to 0.7
-ps pessimistic for hold. The smallest hold margins of the block are at FF on the scan inputs of
-chains 0 to 15 (4.1 ps), the samples and vectors (9.1 ps) and the register port inputs (13.4
-ps), so the chip must not deliver these earlier than its budget says.
+the read-back check. At the inputs they read up to 5.2 ps pessimistic (samples and vectors,
+hold at SS). At the outputs they read up to 2.6 ps optimistic for setup (results at SS) and up
+to 0.9 ps pessimistic for hold. The smallest hold margins of the block are at FF on the samples
+and vectors (9.9 ps), the register port inputs (10.1 ps) and the scan inputs of chains 0 to 15
+(12.7 ps), so the chip must not deliver these earlier than its budget says.
 
 
 Scan chains
@@ -500,8 +508,8 @@ Scan chains
 
 There are 17 chains. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15
 shift on ``clk`` and chain 16 on ``cfg_clk``, both at up to 100 MHz in the ``shift`` mode, with
-``scan_en`` high. The lengths below are those of the flow's chain list for run r20, which is
-also the view ``fme_scan_chains.txt``.
+``scan_en`` high. The lengths below are those of the flow's chain list for run r24, which is
+also the view ``fme_scan_chains.txt``. The 102 spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -511,13 +519,13 @@ also the view ``fme_scan_chains.txt``.
      - clock
      - flops
      - data at ``scan_out``
-   * - 0, 1, 2, 6, 7, 11, 12, 15
+   * - 0, 1, 2, 4, 5, 6, 7, 11, 12, 15
      - ``clk``
-     - 656, 636, 654, 644, 648, 642, 638, 646
+     - 656, 636, 654, 648, 644, 644, 648, 642, 638, 646
      - as shifted in
-   * - 3, 4, 5, 8, 9, 10, 13, 14
+   * - 3, 8, 9, 10, 13, 14
      - ``clk``
-     - 641, 651, 643, 651, 645, 653, 647, 647
+     - 643, 651, 645, 653, 647, 647
      - inverted
    * - 16
      - ``cfg_clk``
@@ -573,9 +581,9 @@ change inside a hard macro.
 Power
 -----
 
-The block took 72.3 mW at TT on the sustained workload of the testbench in the sign-off run r20,
+The block took 72.4 mW at TT on the sustained workload of the testbench in the sign-off run r24,
 of which 45.1 mW is in the six SRAM banks. It is an estimate, because the banks have a
-typical-only model. Two instances take about 145 mW, about 206 mA at 0.7 V.
+typical-only model. Two instances take about 145 mW, about 207 mA at 0.7 V.
 
 
 Read-back check

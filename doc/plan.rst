@@ -656,6 +656,15 @@ with one ``make signoff`` from a clean checkout of that commit (run r20) and sig
 ``SIGNOFF PASS fme: 28 passed``, with every project check passing, the read-back of the
 hand-off views included. A later change to any file that the build reads makes a new version.
 
+Release 1.1
+-----------
+
+Version 1.1 (commit ``d08ddd5``, run r24) keeps the RTL, the outline, the pins and the limits
+of 1.0 and respins the layout. It adds the spare cells and decap described above, an early and
+a late timing view at each corner, the repair's hold margin at the ports, and the timing of
+``scan_en`` in the ``shift`` mode. It was built and signed off in the same way as 1.0, and 1.0
+stays buildable from its own commit.
+
 
 Verification
 ------------

@@ -274,3 +274,28 @@ working tree while the engine was still being written; its unit boundaries and s
      - not run
      - 10,629
      - `r21_shift_enable <r21_shift_enable.rst>`_
+   * - r22
+     - d3db221, built in the work area (the build reads the same files as at d08ddd5)
+     - sign-off: spare cells, decap and the repair's FF reference registers; SIGNOFF PASS (28), every project
+       check passes, and its figures recorded in ``runs/signoff.csv``
+     - 2
+     - 74,508
+     - +28.1
+     - 0
+     - +9.7
+     - 0
+     - 0, drc passed
+     - 10,759
+     - `r22_spares_decap <r22_spares_decap.rst>`_
+   * - r23
+     - r20's global route database, release 1.0 scripts
+     - detailed routing three ways: glibc's allocator under load, and four CPUs; identical to r20
+     - 2
+     - 73,382
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations
+     - n/a
+     - `r23_route_repeat <r23_route_repeat.rst>`_
