@@ -7,7 +7,7 @@ set swapped 0
 set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[incr index] % 3 || ![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} {
+  if {[incr index] % 3 || [$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} {
     continue
   }
   set slvt [$db findMaster ${base}_ASAP7_75t_SL]
