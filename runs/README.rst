@@ -299,3 +299,16 @@ working tree while the engine was still being written; its unit boundaries and s
      - 0 router violations
      - n/a
      - `r23_route_repeat <r23_route_repeat.rst>`_
+   * - r24
+     - d08ddd5, clean clone
+     - release 1.1: one ``make signoff`` to views, sign-off and every project check; SIGNOFF PASS (28), and
+       with ``--release`` too. Layout identical to r22
+     - 2
+     - 74,508
+     - +28.1
+     - 0
+     - +9.7
+     - 0
+     - 0, drc passed
+     - 10,759
+     - `r24_release <r24_release.rst>`_
