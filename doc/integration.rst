@@ -10,13 +10,12 @@ connects both instances without opening them.
 This is release 1.2 of the block: release 1.1 with STATUS bit 4 (CLAMPED) and ID REVISION = 1
 added as a metal-only change with spare cells (``doc/plan.rst``, Release 1.2). Figures marked
 r24 are those of release 1.1 and hold for 1.2 wherever the change did not reach them. The others
-were measured on the final database of run r26 (the flow of commit ``f99dd7e`` on the 1.1
-base as released), either by our own scripts on the routed block and its views or, where the text
-says so, by sign-off. That run ended ``SIGNOFF PASS fme_eco: 30 passed``, with ``--release`` too,
-and the read-back check of the views below passed at SS and FF. The release run r27 built the
-same commit from a clean checkout and passed sign-off as well, but its rebuilt base differs from
-the released 1.1 layout by one mirrored cell and the routes after it, so its views are not a
-metal-only change of what the chip holds. Integrate r26's views.
+were measured on the final database of the release run r28 (commit ``b0b5959``, one ``make
+signoff`` from a clean checkout, whose rebuilt base equalled the 1.1 layout as released), either
+by our own scripts on the routed block and its views or, where the text says so, by sign-off.
+That run ended ``SIGNOFF PASS fme_eco: 30 passed``, with ``--release`` too, and the read-back
+check of the views below passed at SS and FF. Its layout and views are byte for byte those of
+run r26, which first made the change on the 1.1 base. Integrate r28's views.
 
 
 Changes in release 1.2
@@ -50,9 +49,11 @@ so the placement, pins, blockages and supply connections of both instances stay 
    * - ``fme_func.sdc``, ``fme_shift.sdc``
      - the same constraints and reference registers
 
-The views to integrate are those that the release run built. A rebuild of the same commit on
-this machine repeats them exactly, since every stage is deterministic at its fixed thread count
-(run r23). A rebuild on another machine matched release 1.0 to global routing but not after
+The views to integrate are those that the release run built. Rebuilds on this machine repeated
+the 1.1 base exactly in runs r22, r24 and r28, and detailed routing repeated under load in r23,
+but r27, run beside other jobs, mirrored one cell differently in the clock tree stage and
+differed from there on; the cause was not found. ``make signoff`` therefore holds the rebuilt
+base to r24 (``make check_base``) and fails where it differs. A rebuild on another machine matched release 1.0 to global routing but not after
 detailed routing, by a few picoseconds of slack, so a rebuilt block must be signed off on its
 own before its views replace these. Each release run records its tool versions and machine in
 ``build/fme/logs/tool_versions.txt``.

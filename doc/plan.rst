@@ -736,7 +736,7 @@ included, and the first trial moved 18 nets that the patch never touched. So
 every other routed net held as special wires, and the patch stage encodes the new wiring into
 its own database. The router does not check corner spacing against held wires, which left 8
 conflicts in trial r25, so a detailed routing pass over the whole block follows and clears
-them. That pass moved 25 other nets in r26 (21 in their geometry, seven clock trunk nets among
+them. That pass moved 25 other nets in r26 and in the release run r28 (21 in their geometry, seven clock trunk nets among
 those), which ``signoff/pending`` lists (``runs/r25_patch_trials.rst`` gives the attempts). The
 changed wiring lies on M1 to M6 and V1 to V5 (11 masks). M7, M8, M9 and the supply grid are
 unchanged, and 254.3 µm of wire was added.

@@ -353,3 +353,17 @@ working tree while the engine was still being written; its unit boundaries and s
      - 0, drc passed
      - 10,759
      - `r27_release <r27_release.rst>`_
+   * - r28
+     - b0b5959, clean clone
+     - release 1.2 run: one ``make signoff`` from a clean checkout on a quiet machine; base equal to r24
+       (``check_base`` passed), patched layout byte-identical to r26's; SIGNOFF PASS fme_eco (30), ``--release``
+       passed, every project check passes
+     - 2
+     - 74,508
+     - +28.1
+     - 0
+     - +9.8
+     - 0
+     - 0, drc passed
+     - 10,759
+     - `r28_release <r28_release.rst>`_
