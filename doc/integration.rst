@@ -14,8 +14,9 @@ were measured on the final database of the release run r28 (commit ``b0b5959``, 
 signoff`` from a clean checkout, whose rebuilt base equalled the 1.1 layout as released), either
 by our own scripts on the routed block and its views or, where the text says so, by sign-off.
 That run ended ``SIGNOFF PASS fme_eco: 30 passed``, with ``--release`` too, and the read-back
-check of the views below passed at SS and FF. Its layout and views are byte for byte those of
-run r26, which first made the change on the 1.1 base. Integrate r28's views.
+check of the views below passed at SS and FF. Its layout and views equal those of run r26,
+which first made the change on the 1.1 base, byte for byte but for the dates in the SPEF and
+GDS. Integrate r28's views.
 
 
 Changes in release 1.2

@@ -356,7 +356,7 @@ working tree while the engine was still being written; its unit boundaries and s
    * - r28
      - b0b5959, clean clone
      - release 1.2 run: one ``make signoff`` from a clean checkout on a quiet machine; base equal to r24
-       (``check_base`` passed), patched layout byte-identical to r26's; SIGNOFF PASS fme_eco (30), ``--release``
+       (``check_base`` passed), patched layout and views equal to r26's but for dates; SIGNOFF PASS fme_eco (30), ``--release``
        passed, every project check passes
      - 2
      - 74,508

@@ -55,9 +55,11 @@ The change went in by name with the same 16 spares and chain link as in r26.
     antenna nets        0
     run time            19.6 min
 
-The final DEF, the netlist synthesized from the patched RTL, the final netlist, the LEF, the four
-Liberty views, the spare list and the scan chain view were byte-identical to r26's. The SPEF
-differed only in its ``*DATE`` line. Every figure below therefore equals r26's.
+The final DEF, the netlist synthesized from the patched RTL, the final netlist, and every view
+but two (LEF, both netlists, the four Liberty views, both SDC files, the clock figures, the pin
+list, the spare list and the scan chain view) were byte-identical to r26's. The SPEF differed
+only in its ``*DATE`` line, and the GDS only in the dates of its library and structure records:
+its other 11,718,151 records are equal. Every figure below therefore equals r26's.
 
 Worst paths through the changed nets (``reports/patch_slack.txt``)::
 
