@@ -59,7 +59,8 @@
       "+test=resets +seed=2",
       "+test=crossing",
       "+test=errors",
-      "+test=directed"
+      "+test=directed",
+      "+test=clamped"
     ]
   },
   "spec": "doc/interface.rst",

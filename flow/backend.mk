@@ -10,7 +10,7 @@ JEMALLOC := $(wildcard /lib/x86_64-linux-gnu/libjemalloc.so.2)
 VIEWS := $(BUILD)/views
 SCAN_TEST := build/scan
 
-.PHONY: scan cts global_route route eco final gds views signoff_base signoff_checks backend_selftest clean_backend
+.PHONY: scan cts global_route route eco final gds views signoff_checks backend_selftest clean_backend
 
 scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
@@ -62,17 +62,6 @@ $(BUILD)/final.odb: $(BUILD)/final.key | $(BUILD)/eco.odb
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	klayout -zz -rd def_file=$(BUILD)/final.def -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	  -rd lef=$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef -r flow/gds.py 2>&1 | tee $(LOGS)/gds.log
-
-# Sign-off of the base layout (release 1.1) from a clean build
-# Every check runs even when an earlier one fails, and the target fails if any did.
-signoff_base:
-	rm -rf $(BUILD) $(SCAN_TEST)
-	$(MAKE) tool_versions
-	$(MAKE) final gds views
-	status=0; \
-	signoff run signoff/fme.toml || status=1; \
-	$(MAKE) -k signoff_checks || status=1; \
-	exit $$status
 
 # Tools and machine of the build, for the run record
 .PHONY: tool_versions

@@ -70,6 +70,7 @@ module fme #(
   logic [15:0]  mb_seq;
   logic         mb_bank;
   logic [1:0]   bank_busy;
+  logic         frame_clamped;
   logic [1:0]   mode0;
   logic         rnd0;
   logic [15:0]  lambda0;
@@ -100,6 +101,7 @@ module fme #(
     .mb_seq     (mb_seq),
     .mb_bank    (mb_bank),
     .bank_busy  (bank_busy),
+    .frame_clamped (frame_clamped),
     .mode0      (mode0),
     .rnd0       (rnd0),
     .lambda0    (lambda0),
@@ -526,5 +528,8 @@ module fme #(
     .res_data        (res_data),
     .bank_busy       (bank_busy)
   );
+
+  // Beat 0 of a frame with CLAMP set
+  assign frame_clamped = res_first & res_data[51];
 
 endmodule

@@ -4,7 +4,8 @@
 // one access at a time and keeps the status, the macroblock count, the bank switch and the two settings banks.
 
 module fme_cfg #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int REVISION = 1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -27,6 +28,7 @@ module fme_cfg #(
   output logic         mb_bank,
 
   input  logic [1:0]   bank_busy,
+  input  logic         frame_clamped,
 
   output logic [1:0]   mode0,
   output logic         rnd0,
@@ -312,6 +314,7 @@ module fme_cfg #(
   logic overrun_flag;
   logic lost_flag;
   logic late_flag;
+  logic clamped_flag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -319,11 +322,13 @@ module fme_cfg #(
       overrun_flag <= 1'b0;
       lost_flag <= 1'b0;
       late_flag <= 1'b0;
+      clamped_flag <= 1'b0;
     end else begin
       framing_flag <= (framing_flag & ~(status_clear & access_write_data[0])) | (mb_last & mb_framing);
       overrun_flag <= (overrun_flag & ~(status_clear & access_write_data[1])) | (mb_last & mb_overrun);
       lost_flag <= (lost_flag & ~(status_clear & access_write_data[2])) | (mb_last & mb_lost);
       late_flag <= (late_flag & ~(status_clear & access_write_data[3])) | (switch_write & switch_late);
+      clamped_flag <= (clamped_flag & ~(status_clear & access_write_data[4])) | frame_clamped;
     end
   end
 
@@ -414,11 +419,11 @@ module fme_cfg #(
   logic [31:0] read_value;
 
   assign idle_busy = active_bank ? bank_busy[0] : bank_busy[1];
-  assign status_word = {21'd0, idle_busy, switch_pending, active_bank, 4'd0, late_flag, lost_flag, overrun_flag, framing_flag};
+  assign status_word = {21'd0, idle_busy, switch_pending, active_bank, 3'd0, clamped_flag, late_flag, lost_flag, overrun_flag, framing_flag};
 
   always_comb begin
     read_value = '0;
-    read_value = read_value | ({32{select_id}} & {24'd0, 8'(LANES)});
+    read_value = read_value | ({32{select_id}} & {16'd0, 8'(REVISION), 8'(LANES)});
     read_value = read_value | ({32{select_status}} & status_word);
     read_value = read_value | ({32{select_count}} & {16'd0, macroblock_count});
     read_value = read_value | ({32{select_switch}} & {16'd0, switch_sequence});

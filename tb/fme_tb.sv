@@ -201,6 +201,7 @@ module fme_tb;
   endtask
 
   // design figures
+  localparam int REVISION = 1;
   int lanes = 0;
   int interval = 0;
   int latency = -1;
@@ -295,6 +296,7 @@ module fme_tb;
   bit sticky_framing = 1'b0;
   bit sticky_overrun = 1'b0;
   bit sticky_lost = 1'b0;
+  bit sticky_clamped = 1'b0;
   bit pending_lost = 1'b0;
   bit have_prev = 1'b0;
   bit have_accepted = 1'b0;
@@ -304,6 +306,29 @@ module fme_tb;
   int mv_beats = 0;
   int busy [2] = '{0, 0};
   logic [31:0] settings [2][8];
+
+  // Flags wait here for the first cycle in which a read sees them, as STATUS bits 4:0.
+  typedef struct {
+    int from;
+    logic [4:0] flags;
+  } flag_event_t;
+
+  flag_event_t flag_events [$];
+
+  function automatic void schedule_flags(int from, logic [4:0] flags);
+    if (flags != '0) flag_events.push_back('{from, flags});
+  endfunction
+
+  function automatic void apply_flag_events();
+    for (int i = flag_events.size() - 1; i >= 0; i--)
+      if (flag_events[i].from <= cycle) begin
+        sticky_framing |= flag_events[i].flags[0];
+        sticky_overrun |= flag_events[i].flags[1];
+        sticky_lost |= flag_events[i].flags[2];
+        sticky_clamped |= flag_events[i].flags[4];
+        flag_events.delete(i);
+      end
+  endfunction
 
   function automatic logic [31:0] slot_mask(int slot);
     case (slot)
@@ -329,6 +354,8 @@ module fme_tb;
     sticky_framing = 1'b0;
     sticky_overrun = 1'b0;
     sticky_lost = 1'b0;
+    sticky_clamped = 1'b0;
+    flag_events.delete();
     pending_lost = 1'b0;
     have_prev = 1'b0;
     have_accepted = 1'b0;
@@ -344,7 +371,8 @@ module fme_tb;
   endfunction
 
   function automatic logic [31:0] model_status();
-    return {21'b0, busy[!active] > 0, pending, active, 4'b0, late, sticky_lost, sticky_overrun, sticky_framing};
+    return {21'b0, busy[!active] > 0, pending, active, 3'b0, sticky_clamped, late, sticky_lost, sticky_overrun,
+            sticky_framing};
   endfunction
 
   function automatic logic [31:0] model_read(logic [7:0] addr);
@@ -352,7 +380,7 @@ module fme_tb;
     bank = addr_bank(addr);
     if (bank >= 0) return settings[bank][addr[2:0]];
     case (addr)
-      ADDR_ID: return {24'b0, 8'(lanes)};
+      ADDR_ID: return {16'b0, 8'(REVISION), 8'(lanes)};
       ADDR_STATUS: return model_status();
       ADDR_MB_COUNT: return {16'b0, mb_count};
       ADDR_SWITCH_SEQ: return {16'b0, switch_seq};
@@ -369,6 +397,7 @@ module fme_tb;
       if (data[1]) sticky_overrun = 1'b0;
       if (data[2]) sticky_lost = 1'b0;
       if (data[3]) late = 1'b0;
+      if (data[4]) sticky_clamped = 1'b0;
     end else if (addr == ADDR_SWITCH_SEQ) begin
       switch_seq = data[15:0];
       if (16'(data[15:0] - mb_count) >= 16'h8000) begin
@@ -429,9 +458,9 @@ module fme_tb;
       active = !active;
       pending = 1'b0;
     end
-    sticky_framing |= framing;
-    sticky_overrun |= overrun;
-    sticky_lost |= lost;
+
+    // FRAMING, OVERRUN and LOST are set at the end of t(n) + 2.
+    schedule_flags(cycle + 3, {2'b00, lost, overrun, framing});
 
     if (lost) begin
       pending_lost = 1'b1;
@@ -607,6 +636,9 @@ module fme_tb;
     end
 
     if (res_first && !res_valid) fail("res_first high without res_valid");
+
+    // CLAMPED is set at the end of beat 0, and rst_n clears whatever a cut frame sets after the pin falls.
+    if (res_first && res_data[51] && !(cycle > rst_fall && cycle < rst_rise)) schedule_flags(cycle + 1, 5'b10000);
     if (res_valid && cycle >= rst_fall + 4 && cycle < rst_rise + 3)
       fail($sformatf("res_valid high %0d clk cycles after rst_n fell", cycle - rst_fall));
     if (res_valid) begin
@@ -638,6 +670,7 @@ module fme_tb;
   int history_cycle [HISTORY];
 
   always @(negedge clk) begin
+    apply_flag_events();
     monitor_results();
     drive_inputs();
     status_history[cycle%HISTORY] = model_status();
@@ -823,10 +856,11 @@ module fme_tb;
     wait_cycle(rst_rise + 4);
     reg_access(1'b0, ADDR_ID, 32'h0, id, acked, .check(1'b0));
     lanes = int'(id[7:0]);
-    if (id[31:8] != 0 || lanes < 2 || lanes > 4) begin
+    if (id[31:16] != 0 || lanes < 2 || lanes > 4) begin
       fail($sformatf("ID reads %h, LANES must be 2 to 4", id));
       lanes = 4;
     end
+    if (id[15:8] != REVISION) fail($sformatf("ID reads %h, REVISION must be %0d", id, REVISION));
     interval = 8 * ((9 + lanes - 1) / lanes + (8 + lanes - 1) / lanes) * 8;
     $display("LANES %0d, interval %0d cycles", lanes, interval);
   endtask
@@ -1074,6 +1108,333 @@ module fme_tb;
     check_reg(ADDR_STATUS);
     check_reg(ADDR_MB_COUNT);
     check_reg(ADDR_SWITCH_SEQ);
+    min_frames = frames;
+  endtask
+
+  // CLAMPED as the case files give it, on top of the model's own read check
+  task automatic expect_clamped(bit want, string cause);
+    logic [31:0] data;
+    read_reg(ADDR_STATUS, data);
+    if (data[4] != want) fail($sformatf("STATUS %h after %s: CLAMPED %0d, expected %0d", data, cause, data[4], want));
+  endtask
+
+  function automatic bit case_clamp(int set, int index);
+    logic [63:0] beat;
+    beat = res_store[4*(set_base[set]+index)];
+    return beat[51];
+  endfunction
+
+  // An error smp_last placed against beat 0 of a clamped frame. Pass 0 has FRAMING alone, pass 1 is LOST (and so
+  // FRAMING, being short) 30 cycles behind an accepted macroblock. OVERRUN cannot be placed here, because beat 0
+  // comes more than the interval after the clamped macroblock, the last one accepted. The register access is
+  // requested about phase cycles after beat 0, a read of STATUS or a W1C write of the flags of both events.
+  localparam int RACE_PHASE_LOW = -13;
+  localparam int RACE_PHASE_HIGH = -4;
+  localparam int RACE_LOST_GAP = 30;
+
+  bit race_possible [32];
+  bit race_seen [32];
+
+  task automatic flag_race(int set, int pass, int offset, bit write, int phase, int index);
+    int lead;
+    int request;
+    int beat0;
+    int at;
+    int low;
+    int high;
+    bit match;
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [31:0] final_status;
+    logic [31:0] want;
+    bit acked;
+
+    // Plan both macroblocks so that the access can be requested on a cfg_clk edge about phase cycles after beat 0.
+    mask = (pass == 0) ? 32'h11 : 32'h15;
+    lead = (latency + 100 + RACE_PHASE_HIGH) / 4 + 1;
+    wait_cycle(plan_prev_last + 20);
+    forever begin
+      @(negedge cfg_clk);
+      request = int'($floor(($realtime + 2.0 * CFG_HALF_PERIOD * lead) / clk_period + 0.5));
+      beat0 = request - phase;
+      at = beat0 - latency;
+      if (at - 79 > plan_prev_last && at - accepted_last >= interval) break;
+    end
+    plan_mb(at, set, index % 4);
+    if (pass == 0) begin
+      plan_mb(beat0 + offset, set, 4, .smp_count(79));
+    end else begin
+      if (beat0 + offset - RACE_LOST_GAP - at < interval) fail("bench plan: the macroblock before the lost one overruns");
+      plan_mb(beat0 + offset - RACE_LOST_GAP, set, 4);
+      plan_mb(beat0 + offset, set, 4, .smp_count(RACE_LOST_GAP), .mv_count(0));
+    end
+    repeat (lead) @(negedge cfg_clk);
+    reg_access(write, ADDR_STATUS, mask, data, acked, .now(1'b1), .check(1'b0), .apply(1'b0));
+    low = access_req_cycle;
+    high = access_ack_cycle;
+    if (!acked) return;
+    wait_cycle(((high > beat0 + 8) ? high : beat0 + 8) + 1);
+
+    // A read must equal the model in one cycle between its request and its acknowledge. A W1C write clears the
+    // flags that the model holds in the cycle in which it executes, and flags set at its end or later stay.
+    if (!write) begin
+      match = 1'b0;
+      for (int t = low; t <= high; t++) if (status_history[t%HISTORY] == data) match = 1'b1;
+      if (!match) fail($sformatf("STATUS read %h, no cycle from %0d to %0d holds it (beat 0 in %0d, smp_last in %0d)",
+                                 data, low, high, beat0, beat0 + offset));
+      race_seen[data[4:0]] = 1'b1;
+      for (int t = beat0 - 4; t <= beat0 + 8; t++) race_possible[status_history[t%HISTORY][4:0]] = 1'b1;
+    end else begin
+      reg_access(1'b0, ADDR_STATUS, 32'h0, final_status, acked, .check(1'b0));
+      match = 1'b0;
+      for (int t = low; t <= high; t++) begin
+        want = model_status() & ~(mask & status_history[t%HISTORY]);
+        if (final_status == want) match = 1'b1;
+      end
+      if (!match) fail($sformatf("STATUS %h after a W1C of %h in cycles %0d to %0d (beat 0 in %0d, smp_last in %0d)",
+                                 final_status, mask, low, high, beat0, beat0 + offset));
+      race_seen[final_status[4:0] & mask[4:0]] = 1'b1;
+      for (int t = beat0 - 4; t <= beat0 + 8; t++)
+        race_possible[model_status() & ~(mask & status_history[t%HISTORY]) & mask] = 1'b1;
+    end
+    write_reg(ADDR_STATUS, 32'h1F);
+  endtask
+
+  function automatic bit race_covered();
+    foreach (race_possible[flags]) if (race_possible[flags] && !race_seen[flags]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every flag combination that the model holds around beat 0 must be seen by some access of the sweep, which
+  // tells apart set times one cycle apart where the window of a single access cannot. The crossing takes a cycle
+  // more or less with the phase of cfg_clk, so a sweep that misses a combination runs again, twice at most.
+  task automatic flag_race_sweep(int set, int pass, int offset, bit write, ref int frames);
+    string event_name;
+    string access;
+    string seen;
+    int rounds;
+    event_name = (pass == 0) ? "FRAMING" : "LOST";
+    access = write ? "W1C" : "read";
+    race_possible = '{default: 1'b0};
+    race_seen = '{default: 1'b0};
+    rounds = 0;
+    while (rounds == 0 || (rounds < 3 && !race_covered())) begin
+      for (int phase = RACE_PHASE_LOW; phase <= RACE_PHASE_HIGH; phase++) begin
+        flag_race(set, pass, offset, write, phase, phase - RACE_PHASE_LOW);
+        frames += 2;
+      end
+      rounds++;
+    end
+    seen = "";
+    foreach (race_seen[flags]) begin
+      if (race_seen[flags]) seen = {seen, $sformatf(" %02h", flags)};
+      if (race_possible[flags] && !race_seen[flags])
+        fail($sformatf("%s smp_last %0d cycles from beat 0: no %s gave flags %02h, which the model holds",
+                       event_name, offset, access, flags));
+    end
+    $display("%s smp_last at beat 0 %s%0d, flags after each %s:%s (%0d sweeps)", event_name, (offset < 0) ? "-" : "+",
+             (offset < 0) ? -offset : offset, access, seen, rounds);
+  endtask
+
+  // STATUS CLAMPED and ID REVISION
+  task automatic test_clamped();
+    int mixed;
+    int clamp;
+    int single [3];
+    int at;
+    int first;
+    int frames;
+    int mode3_bank;
+    int kept;
+    int cleared;
+    int acked_early;
+    int requested_late;
+    int request;
+    int acknowledge;
+    logic [31:0] data;
+    logic [31:0] id_writes [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0304, 32'hA5A5_5A5A};
+    bit acked;
+
+    load_set("m3r0", mixed);
+    load_set("clamp", clamp);
+    foreach (single[m]) load_set($sformatf("clampm%0d", m), single[m]);
+    if (mixed < 0 || clamp < 0 || single[0] < 0 || single[1] < 0 || single[2] < 0) return;
+    if (case_clamp(mixed, 0) || case_clamp(mixed, 1) || case_clamp(mixed, 2) || !case_clamp(mixed, 3))
+      fail("bench: set m3r0 no longer has CLAMP only in macroblock 3");
+    if (!case_clamp(clamp, 0) || !case_clamp(clamp, 1) || !case_clamp(clamp, 2) || !case_clamp(clamp, 3)
+        || case_clamp(clamp, 4))
+      fail("bench: set clamp no longer has CLAMP in macroblocks 0 to 3 only");
+    foreach (single[m]) for (int i = 0; i < 4; i++)
+      if (case_clamp(single[m], i)) fail($sformatf("bench: set clampm%0d has CLAMP in macroblock %0d", m, i));
+
+    // The power-up macroblock (defaults 2) has a clamped window.
+    expect_clamped(1'b1, "the clamped macroblock after power-up");
+    write_reg(ADDR_STATUS, 32'h10);
+    expect_clamped(1'b0, "its W1C");
+
+    // ID
+    read_reg(ADDR_ID, data);
+    if (data != 32'h0000_0102) fail($sformatf("ID reads %h, expected REVISION 1 and LANES 2", data));
+    foreach (id_writes[i]) begin
+      write_reg(ADDR_ID, id_writes[i]);
+      read_reg(ADDR_ID, data);
+      if (data != 32'h0000_0102) fail($sformatf("ID reads %h after a write of %h", data, id_writes[i]));
+    end
+    check_all_registers();
+
+    // mode 3, unclamped and then clamped, with reads racing the clamped frame
+    write_bank(0, mixed);
+    frames = 0;
+    at = cycle + 120;
+    for (int i = 0; i < 3; i++) plan_mb(at + i * interval, mixed, i, .mv_place(i));
+    frames += 3;
+    wait_frames_done();
+    expect_clamped(1'b0, "unclamped mode 3 frames");
+    at = cycle + 120;
+    plan_mb(at, mixed, 3);
+    frames++;
+    wait_cycle(at + latency - 40);
+    while (cycle < at + latency + 40) check_reg(ADDR_STATUS);
+    wait_frames_done();
+    expect_clamped(1'b1, "a clamped mode 3 frame");
+
+    // W1C: zero, the other bits and everything but bit 4 leave it
+    write_reg(ADDR_STATUS, 32'h0);
+    expect_clamped(1'b1, "a STATUS write of 0");
+    write_reg(ADDR_STATUS, 32'hF);
+    expect_clamped(1'b1, "W1C of FRAMING to LATE");
+    write_reg(ADDR_STATUS, 32'hFFFF_FFEF);
+    expect_clamped(1'b1, "W1C of every bit but 4");
+    write_reg(ADDR_STATUS, 32'h10);
+    expect_clamped(1'b0, "W1C of bit 4");
+    write_reg(ADDR_STATUS, 32'h10);
+    expect_clamped(1'b0, "a second W1C of bit 4");
+    at = cycle + 120;
+    plan_mb(at, mixed, 3, .mv_place(MV_SPREAD));
+    frames++;
+    wait_frames_done();
+    expect_clamped(1'b1, "a second clamped frame");
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_clamped(1'b0, "W1C of all bits");
+
+    // modes 0 to 2, with the vectors that clamp in mode 3
+    foreach (single[m]) begin
+      write_bank(0, single[m]);
+      at = cycle + 120;
+      for (int i = 0; i < 4; i++) plan_mb(at + i * interval, single[m], i, .mv_place(i));
+      frames += 4;
+      wait_frames_done();
+      expect_clamped(1'b0, $sformatf("mode %0d frames of windows that clamp in mode 3", m));
+    end
+
+    // error frames of clamped macroblocks: framing, then overrun behind an unclamped one
+    write_bank(0, clamp);
+    at = cycle + 120;
+    plan_mb(at, clamp, 0, .smp_count(79));
+    plan_mb(at + interval, clamp, 4);
+    plan_mb(at + interval + 100, clamp, 1, .mv_place(MV_EARLY));
+    plan_mb(at + 2 * interval + 90, clamp, 2, .mv_count(6));
+    frames += 4;
+    wait_frames_done();
+    expect_clamped(1'b0, "error frames of clamped macroblocks");
+    write_reg(ADDR_STATUS, 32'h7);
+    at = cycle + 120;
+    plan_mb(at, clamp, 1);
+    frames++;
+    wait_frames_done();
+    expect_clamped(1'b1, "the same clamped macroblock accepted");
+    write_reg(ADDR_STATUS, 32'h10);
+
+    // Picture switches between the mode 3 bank and a mode 1 bank, macroblocks at the interval. Frames come
+    // LAT after their smp_last, so each check waits for the end of its frame.
+    mode3_bank = int'(active);
+    write_bank(mode3_bank, clamp);
+    write_bank(1 - mode3_bank, single[1]);
+    first = plan_seq;
+    write_reg(ADDR_SWITCH_SEQ, 32'(first + 1));
+    at = cycle + 120;
+    plan_mb(at, clamp, 0);
+    plan_mb(at + interval, single[1], 1);
+    plan_mb(at + 2 * interval, single[1], 2);
+    plan_mb(at + 3 * interval, clamp, 3);
+    frames += 4;
+    wait_cycle(at + interval + 4);
+    write_reg(ADDR_SWITCH_SEQ, 32'(first + 3));
+    wait_cycle(at + latency + 6);
+    expect_clamped(1'b1, "the last mode 3 frame before the switch");
+    write_reg(ADDR_STATUS, 32'h10);
+    wait_cycle(at + interval + latency + 6);
+    expect_clamped(1'b0, "the first mode 1 frame after the switch");
+    wait_cycle(at + 2 * interval + latency + 6);
+    expect_clamped(1'b0, "the last mode 1 frame, with the clamped macroblock of the mode 3 bank accepted");
+    wait_cycle(at + 3 * interval + latency + 6);
+    expect_clamped(1'b1, "the first mode 3 frame after the switch back");
+    wait_frames_done();
+    if (int'(active) != mode3_bank) fail("bench: the mode 3 bank is not active after the switch back");
+
+    // W1C of bit 4 swept across beat 0 of a clamped frame. A write acknowledged before beat 0 must leave the
+    // flag set, and one requested after it must clear it; in between either order is legal.
+    kept = 0;
+    cleared = 0;
+    acked_early = 0;
+    requested_late = 0;
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    for (int offset = -40; offset <= 6; offset++) begin
+      at = cycle + 120;
+      plan_mb(at, clamp, (offset + 40) % 4);
+      frames++;
+      wait_cycle(at + latency + offset);
+      reg_access(1'b1, ADDR_STATUS, 32'h10, data, acked, .apply(1'b0));
+      request = access_req_cycle;
+      acknowledge = access_ack_cycle;
+      wait_frames_done();
+      reg_access(1'b0, ADDR_STATUS, 32'h0, data, acked, .check(1'b0));
+      if ((data & ~32'h10) != (model_status() & ~32'h10))
+        fail($sformatf("STATUS %h after a W1C of bit 4 near beat 0, other bits expected %h", data, model_status()));
+      if (acknowledge < at + latency && !data[4])
+        fail($sformatf("W1C acknowledged in cycle %0d cleared CLAMPED set by beat 0 in cycle %0d",
+                       acknowledge, at + latency));
+      if (request > at + latency && data[4])
+        fail($sformatf("W1C requested in cycle %0d left CLAMPED set by beat 0 in cycle %0d", request, at + latency));
+      if (acknowledge < at + latency) acked_early++;
+      if (request > at + latency) requested_late++;
+      if (data[4]) kept++;
+      else cleared++;
+      sticky_clamped = data[4];
+      write_reg(ADDR_STATUS, 32'h10);
+    end
+    $display("W1C of CLAMPED swept across beat 0: %0d left set, %0d cleared; %0d acknowledged before it, %0d requested after",
+             kept, cleared, acked_early, requested_late);
+    if (acked_early == 0 || requested_late == 0) fail("bench: the W1C sweep did not reach both sides of beat 0");
+
+    // error flags set between beat 0 and the cycles around it
+    write_reg(ADDR_STATUS, 32'h1F);
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = -3; offset <= 1; offset++)
+        for (int write = 0; write < 2; write++) flag_race_sweep(clamp, pass, offset, write, frames);
+    wait_cycle(accepted_last + interval);
+
+    // rst_n clears the flag, also when it cuts a clamped frame at beat 0
+    at = cycle + 120;
+    plan_mb(at, clamp, 0);
+    frames++;
+    wait_frames_done();
+    expect_clamped(1'b1, "a clamped frame before rst_n");
+    reset_clk(cycle + 20, 16);
+    wait_cycle(rst_rise + 4);
+    expect_clamped(1'b0, "rst_n");
+    check_all_registers();
+    write_bank(0, clamp);
+    at = cycle + 120;
+    plan_mb(at, clamp, 3);
+    reset_clk(at + latency - 1, 16);
+    wait_cycle(rst_fall + 1);
+    plan_after_reset(2);
+    frames++;
+    wait_cycle(rst_rise + 4);
+    expect_clamped(1'b0, "rst_n falling one cycle before beat 0 of a clamped frame");
+    wait_frames_done();
+    expect_clamped(1'b1, "the clamped macroblock after rst_n");
     min_frames = frames;
   endtask
 
@@ -1490,6 +1851,7 @@ module fme_tb;
       "errors": plan_after_reset(2, 240);
       "resets": plan_after_reset(3, 320 + 60 * int'(seed));
       "crossing": plan_after_reset(0, 480);
+      "clamped": plan_after_reset(2, 200);
       default: ;
     endcase
     power_up_frames = (last_tag.size() > 0) ? 1 : 0;
@@ -1504,6 +1866,7 @@ module fme_tb;
       "errors": test_errors();
       "resets": test_resets();
       "crossing": test_crossing();
+      "clamped": test_clamped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     @(posedge clk);

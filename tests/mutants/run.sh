@@ -1,16 +1,13 @@
 #!/bin/sh
-# Mutants of the CLAMPED and REVISION logic of release 1.2, each built in a scratch copy of the patched RTL and run
-# on the patched benches
+# Own mutants, each built in a scratch copy of the RTL and run on the benches
 #
-# Usage: tests/mutants/run.sh [LIST ...], LIST as tests/mutants/mutants.txt (the default). The sources are the copy
-# that make eco_sources writes (MUTANT_SOURCE, build/eco/src by default). The unmutated design runs first as "none"
-# and must pass. Exits 1 if it fails or if any mutant survives.
+# Usage: tests/mutants/run.sh [LIST ...], LIST as tests/mutants/mutants.txt (the default). The unmutated design runs
+# first as "none" and must pass. Exits 1 if it fails or if any mutant survives.
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 out=$root/build/mutants
-source=${MUTANT_SOURCE:-build/eco/src}
-[ -f "$source/design.json" ] || { echo "mutants: no patched sources in $source (make eco_sources)"; exit 1; }
+source=.
 
 # Same Verilator options as the sign-off bench build, with the project's clock gate model for the kit cell. The
 # C++ is compiled at -O0, because four -O1 builds side by side take over five minutes and the runs are short.

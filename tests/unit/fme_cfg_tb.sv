@@ -4,6 +4,7 @@
 module fme_cfg_tb;
 
   localparam int LANES = 4;
+  localparam int REVISION = 1;
 
   // Every input is driven on the falling edge of its clock. A value driven there counts for the cycle in which
   // the next rising edge samples it. The two clocks drift against each other so that every phase is met.
@@ -35,6 +36,7 @@ module fme_cfg_tb;
   logic [15:0]  mb_seq;
   logic         mb_bank;
   logic [1:0]   bank_busy;
+  logic         frame_clamped;
   logic [1:0]   mode [2];
   logic         rnd [2];
   logic [15:0]  lambda [2];
@@ -73,6 +75,7 @@ module fme_cfg_tb;
     .mb_seq     (mb_seq),
     .mb_bank    (mb_bank),
     .bank_busy  (bank_busy),
+    .frame_clamped (frame_clamped),
     .mode0      (mode[0]),
     .rnd0       (rnd[0]),
     .lambda0    (lambda[0]),
@@ -112,7 +115,7 @@ module fme_cfg_tb;
   logic [15:0] model_switch;
   logic        model_pending;
   logic        model_active;
-  logic [3:0]  model_flags;
+  logic [4:0]  model_flags;
 
   function automatic void model_defaults();
     for (int bank = 0; bank < 2; bank++) begin
@@ -127,7 +130,7 @@ module fme_cfg_tb;
     model_switch = 16'd0;
     model_pending = 1'b0;
     model_active = 1'b0;
-    model_flags = 4'd0;
+    model_flags = 5'd0;
   endfunction
 
   function automatic logic [31:0] model_read(input logic [7:0] address);
@@ -136,8 +139,8 @@ module fme_cfg_tb;
     value = 32'd0;
     busy = model_active ? bank_busy[0] : bank_busy[1];
     case (address)
-      8'h00: value = 32'(LANES);
-      8'h01: value = {21'd0, busy, model_pending, model_active, 4'd0, model_flags};
+      8'h00: value = {16'd0, 8'(REVISION), 8'(LANES)};
+      8'h01: value = {21'd0, busy, model_pending, model_active, 3'd0, model_flags};
       8'h02: value = {16'd0, model_count};
       8'h03: value = {16'd0, model_switch};
       default: begin
@@ -165,6 +168,8 @@ module fme_cfg_tb;
   int          executions = 0;
   int          last_switch_seq = -1;
   bit          macroblock_with_execute = 1'b0;
+  int          clamped_requested = 0;
+  bit          clamped_with_execute = 1'b0;
 
   initial begin
     mb_last = 1'b0;
@@ -172,18 +177,28 @@ module fme_cfg_tb;
     mb_overrun = 1'b0;
     mb_lost = 1'b0;
     bank_busy = 2'b00;
+    frame_clamped = 1'b0;
     model_defaults();
   end
 
   always @(negedge clk) begin
     logic [31:0] read_before;
-    logic [3:0]  set_flags;
+    logic [4:0]  set_flags;
     logic [15:0] distance;
     logic        switched;
 
     mb_last <= 1'b0;
-    set_flags = 4'd0;
+    frame_clamped <= 1'b0;
+    set_flags = 5'd0;
     read_before = model_read(master_address);
+
+    // beat 0 of a clamped frame, which sets nothing in reset
+    if (clamped_requested > 0) begin
+      frame_clamped <= 1'b1;
+      clamped_with_execute = dut.execute_valid;
+      set_flags[4] = 1'b1;
+      clamped_requested--;
+    end
 
     if (rst) begin
       model_defaults();
@@ -219,7 +234,7 @@ module fme_cfg_tb;
         expected_read = read_before;
         if (master_write) begin
           case (master_address)
-            8'h01: model_flags = model_flags & ~master_data[3:0];
+            8'h01: model_flags = model_flags & ~master_data[4:0];
             8'h03: begin
               distance = master_data[15:0] - model_count;
               model_switch = master_data[15:0];
@@ -250,6 +265,13 @@ module fme_cfg_tb;
     macroblock_flags = flags;
     macroblocks_requested = count;
     wait (macroblocks_requested == 0);
+    @(negedge clk);
+  endtask
+
+  task automatic send_clamped(input int count);
+    @(negedge clk);
+    clamped_requested = count;
+    wait (clamped_requested == 0);
     @(negedge clk);
   endtask
 
@@ -396,7 +418,7 @@ module fme_cfg_tb;
 
   // Every register against its default, with constants typed in from the register map
   task automatic check_defaults(input string when_text);
-    read_expect(8'h00, 32'(LANES), {when_text, " ID"});
+    read_expect(8'h00, 32'h0000_0104, {when_text, " ID"});
     read_expect(8'h01, 32'h0, {when_text, " STATUS"});
     read_expect(8'h02, 32'h0, {when_text, " MB_COUNT"});
     read_expect(8'h03, 32'h0, {when_text, " SWITCH_SEQ"});
@@ -586,6 +608,88 @@ module fme_cfg_tb;
     check(last_switch_seq == 1, "switch at sequence 1 after the wrap");
     read_expect(8'h01, 32'h000, "bank 0 after the wrap");
     check(mismatched_macroblocks == 0, "mb_seq and mb_bank at every smp_last");
+  endtask
+
+  // CLAMPED from frame_clamped, its W1C and reset, and REVISION in ID
+  task automatic test_clamped();
+    logic [31:0] id_writes [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0201};
+
+    read_expect(8'h00, 32'h0000_0104, "ID with REVISION 1 and LANES 4");
+    foreach (id_writes[index]) begin
+      write_register(8'h00, id_writes[index]);
+      read_expect(8'h00, 32'h0000_0104, $sformatf("ID after a write of %h", id_writes[index]));
+    end
+
+    // set by one cycle of frame_clamped, not by idle cycles
+    repeat (40) begin
+      @(negedge clk);
+    end
+    read_expect(8'h01, 32'h0, "STATUS with frame_clamped low");
+    send_clamped(1);
+    read_expect(8'h01, 32'h10, "STATUS CLAMPED");
+    read_check(8'h01, "STATUS CLAMPED against the model");
+
+    // W1C: only a 1 in bit 4 clears it
+    write_register(8'h01, 32'h0);
+    read_expect(8'h01, 32'h10, "CLAMPED after writing zero");
+    write_register(8'h01, 32'hF);
+    read_expect(8'h01, 32'h10, "CLAMPED after W1C of bits 3 to 0");
+    write_register(8'h01, 32'hFFFF_FFEF);
+    read_expect(8'h01, 32'h10, "CLAMPED after W1C of every bit but 4");
+    write_register(8'h01, 32'h10);
+    read_expect(8'h01, 32'h0, "CLAMPED cleared");
+
+    // next to the other flags, each cleared alone
+    send_macroblocks(1, 3'b111);
+    send_clamped(2);
+    read_expect(8'h01, 32'h17, "CLAMPED with FRAMING, OVERRUN and LOST");
+    write_register(8'h01, 32'h10);
+    read_expect(8'h01, 32'h7, "FRAMING, OVERRUN and LOST after W1C of CLAMPED");
+    send_clamped(1);
+    write_register(8'h01, 32'h7);
+    read_expect(8'h01, 32'h10, "CLAMPED after W1C of FRAMING, OVERRUN and LOST");
+    write_register(8'h01, 32'h1F);
+    read_expect(8'h01, 32'h0, "STATUS after clearing all five");
+
+    // a set in the cycle of its clear stays set
+    for (int offset = -2; offset <= 2; offset++) begin
+      fork
+        write_register(8'h01, 32'h10);
+        begin
+          wait (dut.access_valid === 1'b1);
+          repeat (1 + offset) begin
+            @(posedge clk);
+          end
+          clamped_requested = 1;
+          wait (clamped_requested == 0);
+        end
+      join
+      check(clamped_with_execute == (offset == 0), $sformatf("frame_clamped placed at offset %0d", offset));
+      read_check(8'h01, $sformatf("STATUS with set and clear at offset %0d", offset));
+      read_expect(8'h01, (offset >= 0) ? 32'h10 : 32'h0, $sformatf("CLAMPED set at offset %0d from its W1C", offset));
+      write_register(8'h01, 32'h10);
+    end
+
+    // rst_n clears it, and a pulse while rst_n is low sets nothing
+    send_clamped(1);
+    read_expect(8'h01, 32'h10, "CLAMPED before rst_n");
+    @(negedge clk);
+    rst_n_pin = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+    end
+    clamped_requested = 1;
+    repeat (12) begin
+      @(negedge clk);
+    end
+    rst_n_pin = 1'b1;
+    repeat (8) begin
+      @(negedge cfg_clk);
+    end
+    read_expect(8'h01, 32'h0, "STATUS after rst_n");
+    read_expect(8'h00, 32'h0000_0104, "ID after rst_n");
+    send_clamped(1);
+    read_expect(8'h01, 32'h10, "CLAMPED set again after rst_n");
   endtask
 
   // A SWITCH_SEQ write whose execute cycle is offset from an smp_last. At offset 0 the smp_last is counted first
@@ -800,6 +904,7 @@ module fme_cfg_tb;
       "rst_sweep": test_rst_sweep();
       "cfg_rst_sweep": test_cfg_rst_sweep(1'b0);
       "both_sweep": test_cfg_rst_sweep(1'b1);
+      "clamped": test_clamped();
       default: begin
         test_defaults();
         test_banks();
@@ -807,6 +912,7 @@ module fme_cfg_tb;
         test_w1c();
         test_switch();
         test_same_cycle();
+        test_clamped();
         test_rst_sweep();
         test_cfg_rst_sweep(1'b0);
         test_cfg_rst_sweep(1'b1);

@@ -28,7 +28,7 @@ run() {
 }
 
 run wrappers "$out/wrappers/fme_wrappers_tb" +verilator+seed+1
-for test in defaults banks gap w1c switch same_cycle rst_sweep cfg_rst_sweep both_sweep; do
+for test in defaults banks gap w1c switch same_cycle clamped rst_sweep cfg_rst_sweep both_sweep; do
   for seed in 1 2; do
     run "$test.$seed" "$out/cfg/fme_cfg_tb" +verilator+seed+$seed +verilator+rand+reset+2 +test=$test
   done
