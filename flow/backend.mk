@@ -82,7 +82,7 @@ tool_versions:
 	} | tee $(LOGS)/tool_versions.txt
 
 # Targets that the sign-off command does not measure, one target each, so that make -k runs them all
-CHECKS := check_floorplan check_slvt check_clock_tree check_scan check_views
+CHECKS := check_floorplan check_slvt check_clock_tree check_scan check_views check_abstract
 .PHONY: $(CHECKS)
 signoff_checks: $(CHECKS)
 
@@ -97,6 +97,12 @@ check_clock_tree: $(BUILD)/final.odb
 
 check_scan: $(VIEWS)/fme.v
 	SCAN_WORK=$(SCAN_TEST) tests/scan/shift.sh $< $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/$@.log
+
+# The abstract against release 1.2's pin table, pin plan and die as committed at its release commit, and the check
+# failing on a copy with a pin moved and one with the die changed
+check_abstract: $(VIEWS)/fme.lef
+	{ python3 tests/abstract/check.py $< && ABSTRACT_WORK=$(BUILD)/abstract tests/abstract/selftest.sh $<; } 2>&1 | \
+	  tee $(LOGS)/$@.log
 
 # Each of those checks failing on a bad input
 backend_selftest: $(BUILD)/final.odb $(BUILD)/scan.odb $(VIEWS)/fme.v check_views_selftest

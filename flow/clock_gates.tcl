@@ -93,3 +93,46 @@ proc split_clock_gates {pattern size span master_name} {
   }
   return $clones
 }
+
+# Each gate that drives a macro clock pin is placed just outside the macro's halo, level with the pin, so that the
+# gated net stays short and the tree reaches the gate as it reached the pin before.
+# Returns the number of gates placed.
+proc place_macro_clock_gates {pattern halo} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gap [expr {round(($halo + 0.5) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set beside [dict create]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set macro [$iterm getInst]
+      if {![[$macro getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set box [$macro getBBox]
+      set width [[$inst getMaster] getWidth]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $gap - $width}]
+      } else {
+        set x [expr {[$box xMax] + $gap}]
+      }
+      # The two pins of a macro are a track apart, so each further gate goes one row lower.
+      dict incr beside [$macro getName]
+      set y [expr {$y - ([dict get $beside [$macro getName]] - 1) * $row_height}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr placed
+      puts "clock gates: [$inst getName] placed beside [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $placed
+}

@@ -11,6 +11,7 @@ set db [ord::get_db]
 # Clock gates among their sinks
 source flow/clock_gates.tcl
 puts "clock gates: [split_clock_gates ICG* $gate_cluster_size $gate_cluster_span $gate_master] clones"
+puts "clock gates: [place_macro_clock_gates ICG* $macro_halo] beside macro clock pins"
 set chains_clk 16
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_[lindex $flow_vts 0]]
 

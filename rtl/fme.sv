@@ -184,63 +184,69 @@ module fme #(
   logic [1:0][63:0]  src_rdata;
 
   fme_sram u_ref0 (
-    .clk   (clk),
-    .wen   (ref_wen[0]),
-    .waddr (ref_waddr),
-    .wdata (sram_wdata[63:0]),
-    .ren   (ref_ren),
-    .raddr (ref_raddr),
-    .rdata (ref_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (ref_wen[0]),
+    .waddr   (ref_waddr),
+    .wdata   (sram_wdata[63:0]),
+    .ren     (ref_ren),
+    .raddr   (ref_raddr),
+    .rdata   (ref_rdata[0])
   );
 
   fme_sram u_ref1 (
-    .clk   (clk),
-    .wen   (ref_wen[1]),
-    .waddr (ref_waddr),
-    .wdata (sram_wdata[127:64]),
-    .ren   (ref_ren),
-    .raddr (ref_raddr),
-    .rdata (ref_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (ref_wen[1]),
+    .waddr   (ref_waddr),
+    .wdata   (sram_wdata[127:64]),
+    .ren     (ref_ren),
+    .raddr   (ref_raddr),
+    .rdata   (ref_rdata[1])
   );
 
   fme_sram u_ref2 (
-    .clk   (clk),
-    .wen   (ref_wen[2]),
-    .waddr (ref_waddr),
-    .wdata (sram_wdata[63:0]),
-    .ren   (ref_ren),
-    .raddr (ref_raddr),
-    .rdata (ref_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (ref_wen[2]),
+    .waddr   (ref_waddr),
+    .wdata   (sram_wdata[63:0]),
+    .ren     (ref_ren),
+    .raddr   (ref_raddr),
+    .rdata   (ref_rdata[2])
   );
 
   fme_sram u_ref3 (
-    .clk   (clk),
-    .wen   (ref_wen[3]),
-    .waddr (ref_waddr),
-    .wdata (sram_wdata[127:64]),
-    .ren   (ref_ren),
-    .raddr (ref_raddr),
-    .rdata (ref_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (ref_wen[3]),
+    .waddr   (ref_waddr),
+    .wdata   (sram_wdata[127:64]),
+    .ren     (ref_ren),
+    .raddr   (ref_raddr),
+    .rdata   (ref_rdata[3])
   );
 
   fme_sram u_src0 (
-    .clk   (clk),
-    .wen   (src_wen[0]),
-    .waddr (src_waddr),
-    .wdata (sram_wdata[63:0]),
-    .ren   (src_ren[0]),
-    .raddr (src_raddr),
-    .rdata (src_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (src_wen[0]),
+    .waddr   (src_waddr),
+    .wdata   (sram_wdata[63:0]),
+    .ren     (src_ren[0]),
+    .raddr   (src_raddr),
+    .rdata   (src_rdata[0])
   );
 
   fme_sram u_src1 (
-    .clk   (clk),
-    .wen   (src_wen[1]),
-    .waddr (src_waddr),
-    .wdata (sram_wdata[127:64]),
-    .ren   (src_ren[1]),
-    .raddr (src_raddr),
-    .rdata (src_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (src_wen[1]),
+    .waddr   (src_waddr),
+    .wdata   (sram_wdata[127:64]),
+    .ren     (src_ren[1]),
+    .raddr   (src_raddr),
+    .rdata   (src_rdata[1])
   );
 
   // Schedule

@@ -384,7 +384,16 @@ module fme_decide #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic a_clk;
+
+  fme_clock_gate u_a_gate (
+    .clk     (clk),
+    .enable  (a_now),
+    .scan_en (scan_en),
+    .gclk    (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
     if (a_now) begin
       a_best_cost <= a_cost_sel;
       a_best_dy <= a_dy_sel;
@@ -620,7 +629,16 @@ module fme_decide #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic b_clk;
+
+  fme_clock_gate u_b_gate (
+    .clk     (clk),
+    .enable  (b2_valid),
+    .scan_en (scan_en),
+    .gclk    (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
     if (b2_valid) begin
       b_best_cost <= b_cost_sel;
       b_best_dy <= b_dy_sel;
@@ -674,7 +692,18 @@ module fme_decide #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gather and compose registers load only for a finished macroblock, and fme_out reads the result only with
+  // result_valid, so between macroblocks they hold.
+  logic gather_clk;
+
+  fme_clock_gate u_gather_gate (
+    .clk     (clk),
+    .enable  (final_go),
+    .scan_en (scan_en),
+    .gclk    (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
     gather_mode <= ctx_mode[final_ctx];
     gather_clamp <= |ctx_clamp[final_ctx];
     gather_mv_x <= ctx_mv_x[final_ctx];
@@ -708,7 +737,16 @@ module fme_decide #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic compose_clk;
+
+  fme_clock_gate u_compose_gate (
+    .clk     (clk),
+    .enable  (gather_valid),
+    .scan_en (scan_en),
+    .gclk    (compose_clk)
+  );
+
+  always_ff @(posedge compose_clk) begin
     compose_mixed <= gather_mode == 2'd3;
     compose_clamp <= (gather_mode == 2'd3) & gather_clamp;
     compose_mv_x <= gather_mv_x + 16'(signed'(gather_half ? b_winner_dx : b_quarter_dx));

@@ -44,6 +44,11 @@ output_ns = [0.0, 0.3]
 [power]
 workload = "test=workload"
 
+# Release 1.3: each SRAM clock pin gated by its own access
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
 # Clock-domain crossings of the register port
 [[crossing]]
 scheme = "reset"

@@ -154,11 +154,15 @@ module fme_decide_equiv #(
                      & `SAME(b_quarter_cost) & `SAME(b_quarter_dy) & `SAME(b_quarter_dx) & `SAME(b_best_cost)
                      & `SAME(b_best_dy) & `SAME(b_best_dx);
 
-  assign same_result = `SAME(final_go) & `SAME(final_ctx) & `SAME(gather_valid) & `SAME(gather_mode)
-                     & `SAME(gather_clamp) & `SAME(gather_mv_x) & `SAME(gather_mv_y) & `SAME(gather_move_x)
-                     & `SAME(gather_move_y) & `SAME(compose_valid) & `SAME(compose_mixed) & `SAME(compose_clamp)
-                     & `SAME(compose_mv_x) & `SAME(compose_mv_y) & `SAME(compose_cost) & `SAME(compose_blk_x)
-                     & `SAME(compose_blk_y) & `SAME(compose_blk_cost) & `SAME(compose_pair);
+  // The gather and compose registers of release 1.3 load only under their valid, so they equal the frozen ones
+  // while that valid is set.
+  assign same_result = `SAME(final_go) & `SAME(final_ctx) & `SAME(gather_valid) & `SAME(compose_valid)
+                     & (~current.gather_valid | (`SAME(gather_mode) & `SAME(gather_clamp) & `SAME(gather_mv_x)
+                                                 & `SAME(gather_mv_y) & `SAME(gather_move_x) & `SAME(gather_move_y)))
+                     & (~current.compose_valid | (`SAME(compose_mixed) & `SAME(compose_clamp) & `SAME(compose_mv_x)
+                                                  & `SAME(compose_mv_y) & `SAME(compose_cost) & `SAME(compose_blk_x)
+                                                  & `SAME(compose_blk_y) & `SAME(compose_blk_cost)
+                                                  & `SAME(compose_pair)));
 
   assign same_gates = `SAME(gen_table[0].u_table_gate.u_icg.enable_latched)
                     & `SAME(gen_table[1].u_table_gate.u_icg.enable_latched)
@@ -185,7 +189,7 @@ module fme_decide_equiv #(
     end
   end
 
-  // Outputs, registers and the select invariant in every cycle
+  // Outputs, registers and the select invariant in every cycle, the result data while result_valid is set
   always_comb begin
     assert (current.job_select == expected_select);
     assert (same_state);
@@ -197,14 +201,16 @@ module fme_decide_equiv #(
     assert (frozen_b_winner_dx == current_b_winner_dx);
     assert (frozen_b_winner_valid == current_b_winner_valid);
     assert (frozen_result_valid == current_result_valid);
-    assert (frozen_result_dec4mv == current_result_dec4mv);
-    assert (frozen_result_clamp == current_result_clamp);
-    assert (frozen_result_mv_x == current_result_mv_x);
-    assert (frozen_result_mv_y == current_result_mv_y);
-    assert (frozen_result_cost == current_result_cost);
-    assert (frozen_result_blk_x == current_result_blk_x);
-    assert (frozen_result_blk_y == current_result_blk_y);
-    assert (frozen_result_blk_cost == current_result_blk_cost);
+    if (current_result_valid) begin
+      assert (frozen_result_dec4mv == current_result_dec4mv);
+      assert (frozen_result_clamp == current_result_clamp);
+      assert (frozen_result_mv_x == current_result_mv_x);
+      assert (frozen_result_mv_y == current_result_mv_y);
+      assert (frozen_result_cost == current_result_cost);
+      assert (frozen_result_blk_x == current_result_blk_x);
+      assert (frozen_result_blk_y == current_result_blk_y);
+      assert (frozen_result_blk_cost == current_result_blk_cost);
+    end
   end
 
 endmodule

@@ -28,13 +28,14 @@ module fme_wrappers_tb;
   logic [63:0] rdata;
 
   fme_sram u_sram (
-    .clk   (clk),
-    .wen   (wen),
-    .waddr (waddr),
-    .wdata (wdata),
-    .ren   (ren),
-    .raddr (raddr),
-    .rdata (rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .wen     (wen),
+    .waddr   (waddr),
+    .wdata   (wdata),
+    .ren     (ren),
+    .raddr   (raddr),
+    .rdata   (rdata)
   );
 
   // Bare macro, for the write mask
