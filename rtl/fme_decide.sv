@@ -388,7 +388,7 @@ module fme_decide #(
 
   fme_clock_gate u_a_gate (
     .clk     (clk),
-    .enable  (a_now),
+    .enable  (a_now | rst),
     .scan_en (scan_en),
     .gclk    (a_clk)
   );
@@ -633,7 +633,7 @@ module fme_decide #(
 
   fme_clock_gate u_b_gate (
     .clk     (clk),
-    .enable  (b2_valid),
+    .enable  (b2_valid | rst),
     .scan_en (scan_en),
     .gclk    (b_clk)
   );
@@ -698,7 +698,7 @@ module fme_decide #(
 
   fme_clock_gate u_gather_gate (
     .clk     (clk),
-    .enable  (final_go),
+    .enable  (final_go | rst),
     .scan_en (scan_en),
     .gclk    (gather_clk)
   );
@@ -741,7 +741,7 @@ module fme_decide #(
 
   fme_clock_gate u_compose_gate (
     .clk     (clk),
-    .enable  (gather_valid),
+    .enable  (gather_valid | rst),
     .scan_en (scan_en),
     .gclk    (compose_clk)
   );
