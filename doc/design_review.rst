@@ -9,8 +9,10 @@ the changed clock architecture (clock gates split among their sinks, one builder
 net, leaf balancing and chains ordered by gate), by a reviewer new to the design. R21 to R24
 come from a review of the release 1.2 change (STATUS bit 4, CLAMPED, and ID bits 15:8,
 REVISION) and its specification before the RTL was changed, by a reviewer who had no part in
-the change. The plan and the interface
-specification carry every fix below.
+the change. R25 to R29 come from a review of the release 1.3 plan (each SRAM clock pin gated by
+its own access, and the block re-implemented on the 1.2 outline) before it was fixed, and R30 to
+R32 from a review of the SRAM gating change before the RTL was changed, each by one reviewer who
+had no part in it. The plan and the interface specification carry every fix below.
 
 Covering runs are named as the testbench runs them (``workload``, ``switch``, ``regs``,
 ``resets``, ``crossing``, ``errors``, ``directed``) or as the project's own scripts.
@@ -79,7 +81,8 @@ Covering runs are named as the testbench runs them (``workload``, ``switch``, ``
        their old values after a reset in mid-traffic.
      - high
      - Every clock gate's enable is also true while its domain's synchronized reset is
-       asserted.
+       asserted. The SRAM banks' gates of release 1.3 are the one exception, since the macro has
+       no reset (R27).
      - ``resets``: ``rst_n`` alone from a random start with no writes and in mid-traffic, every
        register read back against its reset value. Four-state simulation (``tests/xprop/run.sh``) with no control output
        unknown after reset
@@ -239,6 +242,74 @@ Covering runs are named as the testbench runs them (``workload``, ``switch``, ``
      - ID reads 0x00000102.
      - ``clamped`` (ID read and four writes to it), the four-state reset run, unit test
        ``clamped``
+   * - R25
+     - The chip clocks the integer-search and mode-decision registers at release 1.2's mean
+       ``clk`` insertion (126.7 ps at FF). A new tree whose mean lands 10 ps later takes input
+       hold at each instance from 7.8 ps to about -2 ps, while the block's own port check, made
+       against its own mean, still passes. The chip's grid budget (0.56% on VDD, 0.69% on VSS)
+       also rests on 1.2's drop.
+     - high
+     - The mean insertion of ``clk`` and ``cfg_clk`` at SS and FF stays within 5 ps of 1.2's,
+       and the IR drop on each rail is no higher than 1.2's. Where either is missed, the
+       integration notes give the chip's change and the release is not a drop-in.
+     - the clock views' insertion table and the IR figures of the release run, beside 1.2's
+   * - R26
+     - An abstract check that reads ``doc/pin_order.rst`` compares 1.3 with itself, since the
+       build writes that table from the new database before the check reads it. The locked die
+       area alone passes a different width and height.
+     - medium
+     - ``tests/abstract/check.py`` compares the LEF with release 1.2's pin table, pin plan and
+       die as committed at ``b0b5959``: width, height, and each pin's layer, centre and size.
+     - ``check_abstract`` in ``make signoff``, with its self-test on a copy with one pin moved
+       and one with the die changed
+   * - R27
+     - The clock gate passes every edge while ``scan_en`` is high, so both SRAM pins pulse in
+       every shift cycle, and a bench that expects no pulse without an access fails by design.
+       Rule R6 would also pulse them through reset.
+     - medium
+     - The unit bench expects a pulse in every cycle with ``scan_en`` high and checks the first
+       capture edge after it falls. The SRAM gates are the exception to R6.
+     - ``tests/unit/fme_sram_tb.sv`` across reset and ``scan_en`` changes
+   * - R28
+     - Folding the 1.2 patch into the sources while the 1.2 change flow is still the default
+       build makes ``make signoff`` build a layout of the 1.2 RTL that nobody signed off.
+     - medium
+     - The fold lands in the commit that makes the full flow from the sources the default
+       build, and the README says that the signed-off release is 1.2, built from its own commit,
+       until 1.3 is signed off.
+     - the README at commit ``2c95e98``, and ``make signoff`` at the release 1.3 commit
+   * - R29
+     - "Every mutant killed" cannot hold: 1.2 catches 28 of 30 and 18 of 20 of sign-off's
+       mutants, four survivors have no effect at the ports, and the locked bench cannot be
+       changed to chase them.
+     - medium-low
+     - Sign-off's mutant bars pass, and every mutant on the project's own list is killed: the
+       ten of release 1.2 and those on the gating.
+     - ``make ci`` (``tests/mutants/run.sh``) and the release run's ``mutants`` check
+   * - R30
+     - With the SRAM gate in the tree where the SRAM clock pin was, the pin is clocked one gate
+       delay later, 27 to 29 ps at FF. On r28 the worst hold at the 468 SRAM input pins at FF
+       was +9.8 ps, with 177 pins under 30 ps against the macro's 50 ps hold time, so about that
+       many go negative before repair. The setup side of those pins gains as much, and the read
+       data paths lose about 50 ps at SS of their 380 ps.
+     - medium
+     - None in the tree: the hold repair after the tree buffers the SRAM inputs, and its count
+       is recorded beside 1.2's. The tree builder places the gate where the pin was, and the
+       gate adds the ICGx5 delay.
+     - the hold buffer count of the clock tree stage, sign-off hold at FF at the SRAM pins
+   * - R31
+     - The two gates of a bank were placed at their pins' height, which lies one track apart,
+       so they overlapped until detailed placement moved one of them.
+     - low
+     - The second gate of a bank goes one row lower.
+     - the scan stage's log and ``check_placement`` at the scan and clock tree stages
+   * - R32
+     - R6 and the plan's clock section said that every gate is open in reset and every SRAM
+       clock pin is a sink of the tree, against the changed RTL.
+     - low
+     - R6 and the plan give the SRAM gates as the exception, and the plan's clock section
+       describes the SRAM gates.
+     - reading only; the behaviour is covered by ``tests/unit/fme_sram_tb.sv``
 
 Found sound by the first review: the stream framing against the bank layout, the filter reach
 of every candidate in the 12x12 window, the rounding formulas (checked against a public VC-1

@@ -350,8 +350,12 @@ The minimum reset lengths in the interface specification are derived as follows.
 Clock gating uses the ICG cell behind ``fme_clock_gate``, with SE from ``scan_en``. The schedule
 enables the lanes and SATD units only in steps that are evaluated, so they rest during the A
 steps in 1MV modes and during the quarter steps in half-sample modes. The window file rows are
-enabled on write and the settings registers on write. A synchronous reset reaches a flop only
-on a clock edge, so every gate's enable is also true while its domain's reset is asserted.
+enabled on write and the settings registers on write. Each SRAM clock pin has a gate of its
+own, opened by that bank's write or read enable, because the macro takes power on every edge of
+both clock pins whether or not it is accessed. A synchronous reset reaches a flop only on a clock
+edge, so every gate's enable is also true while its domain's reset is asserted. The SRAM gates
+are the one exception: the macro has no reset, so they stay shut in reset like any bank that is
+not accessed.
 
 Every flop is a scan flop (``SDFH``, inverted output only, so chains invert). There are 16
 chains on ``clk`` and one on ``cfg_clk``, stitched by location after placement. The flow's SDC
@@ -393,8 +397,8 @@ names are unchanged; sign-off's equivalence checks prove gates as enables and ac
 ones. On the current placement this gives 758 clones.
 
 The tree builder then builds one tree for each clock on the root net only, with a BUFx16f root
-and BUFx4, BUFx8 and BUFx12 buffers in LVT, the flops' own Vt. Every clone and every SRAM clock
-pin is a sink of that tree, like a leaf buffer. The builder puts gates and SRAM pins in clusters
+and BUFx4, BUFx8 and BUFx12 buffers in LVT, the flops' own Vt. Every clone, and every SRAM gate,
+is a sink of that tree, like a leaf buffer. The builder puts gates in clusters
 of 4 within 20 µm, and the ungated registers in clusters of 20 within 30 µm, which keeps every
 clock pin under 60 ps of slew at SS. It builds the gate tree and the register tree of ``clk``
 separately and joins them at the root, and their leaves then spread over about 100 ps. A short
@@ -404,7 +408,7 @@ any clock buffer that drives a pin over 55 ps of slew. It repeats until nothing 
 six rounds. Moving late leaves up the tree, or strengthening the buffers above them, was tried
 and did not converge, because it moved their neighbours as well.
 
-Port registers and SRAM banks need no subtree of their own, and ``cfg_clk`` has its one tree
+Port registers and SRAM gates need no subtree of their own, and ``cfg_clk`` has its one tree
 with no balancing pass. After balancing, the port registers of ``clk`` lay within ±20 ps of the
 mean at SS and FF, and the SRAM clock pins about 10 ps before it, in the trial runs of this plan
 on the r11 placement. Sign-off holds every port register within 50 ps of the mean at every
@@ -742,6 +746,54 @@ changed wiring lies on M1 to M6 and V1 to V5 (11 masks). M7, M8, M9 and the supp
 unchanged, and 254.3 µm of wire was added.
 
 
+Release 1.3
+-----------
+
+Version 1.3 recovers power. In 1.2 both clock pins of every bank were tied to ``clk``, and the
+macro's Liberty charges 1.345 pJ on each edge of each pin, so the six banks took 32.3 mW of the
+block's 72.4 mW at their clock pins alone (run r29). Each pin is now pulsed only in the cycles of
+its own access. The block is re-implemented from the changed RTL on the 1.2 outline, macro
+places, pin plan, supply grid, spare cell plan and decap, so the chip takes it as a drop-in: the
+same abstract and function, with new timing and power views.
+
+**SRAM gates.** ``fme_sram`` feeds ``wclk`` from a ``fme_clock_gate`` enabled by ``wen`` and
+``rclk`` from one enabled by ``ren``, with SE from ``scan_en`` like every other gate. The macro's
+``wen_in`` and ``ren_in`` stay driven by the same nets. The enables leave registers
+(``ref_wen``, ``src_wen``, the read valids of the fetch) or a few cells after them, so the gate's
+enable has the same cycle as the macro pin it shadows. On r28 the enables met the macro's 50 ps
+setup with 413 ps to spare at SS, and the ICGx5's setup of 53 to 80 ps leaves more than 300 ps,
+so no enable moves a cycle earlier and there is no timing exception. The gates stay shut in reset
+(R27). In shift both gates pass every edge, as the ungated pins did, and at the first capture
+edge after ``scan_en`` falls the pins follow the enables again.
+
+A read of the address written in the same cycle returns the old word, as before. With two gates
+the two edges can skew apart, but the macro has no check between ``wclk`` and ``rclk``, and the
+schedule never reads and writes one address in one cycle (Buffer and slot margins).
+
+**Placement and tree.** At the scan stage each SRAM gate is placed just outside its macro's halo,
+level with the pin it drives, the read gate one row below the write gate. The tree builder treats
+the gate as a sink where the pin was, and the pin follows one ICGx5 delay later (27 to 29 ps at
+FF, 49 to 53 ps at SS). That delay helps setup into the macro and costs hold at its inputs, where
+the macro asks for 50 ps, so the hold repair after the tree buffers more SRAM input pins than in
+1.2 (R30). The read data paths lose the same delay from about 380 ps of slack at SS.
+
+**Decision unit.** The power report of 1.2 also found 1,152 ungated flops in ``fme_decide``,
+costing 2.2 mW with their share of the tree, most of them changing in under 5% of the cycles. Four
+groups now sit behind gates: the A-step winner and cost registers (enabled by ``a_now``), the
+B-step ones (``b2_valid``), the gather stage of the result (``final_go``) and its compose stage
+(``gather_valid``). The first two kept their load condition. The last two loaded every cycle
+before, and now load only for a finished macroblock. ``fme_out`` reads the result only with
+``result_valid``, so the ports do not change. ``make check-formal`` proves the unit equivalent to
+its frozen RTL, with the result data compared while ``result_valid`` is set.
+
+**Drop-in.** The chip clocks the registers beside each instance at the block's mean insertion,
+and its grid budget rests on the block's IR drop. So the mean insertion of ``clk`` and
+``cfg_clk`` at SS and FF must stay within 5 ps of 1.2's (200.4 and 126.7 ps for ``clk``, 77.4 and
+51.0 ps for ``cfg_clk``, from the 1.2 clock views), and the IR drop on each rail must be no higher
+than 1.2's (VDD 1.44%, VSS 1.30%). ``tests/abstract/check.py`` holds the LEF to 1.2's die, pin
+table and pin plan as committed at ``b0b5959``. The target for power on the workload at TT is at
+most 50.0 mW, a goal in ``signoff/fme.toml``.
+
 Verification
 ------------
 
@@ -783,15 +835,32 @@ The bench of release 1.2, in the patch, models CLAMPED and REVISION and adds a n
 2 (case sets ``clampm0`` to ``clampm2``) or error frames of clamped macroblocks, W1C with every
 mix of bits, a W1C write swept across beat 0, an erroneous ``smp_last`` swept around a clamped
 beat 0, a bank switch between mode 3 and mode 1, ``rst_n``, and ID with writes to it. The unit
-bench of ``fme_cfg`` tests the same cycle by cycle. ``tests/mutants/run.sh`` makes ten mutants of
-the changed lines, which the sign-off draw does not reach, and every one is killed (379 s).
+bench of ``fme_cfg`` tests the same cycle by cycle.
+
+Release 1.3 adds a unit bench of ``fme_sram`` (``tests/unit/fme_sram_tb.sv``). Over 20,000
+random cycles against an ungated macro it counts the edges at each clock pin: one in each cycle
+of that pin's access and none otherwise while ``scan_en`` is low, one in every cycle while it is
+high, and the same from the first capture edge after ``scan_en`` falls. It compares every word
+read with the ungated macro's, a read of the address written in the same cycle among them,
+across the bench's own resets with the enables low or random. A checker bound into the block
+for the top-level runs (``tests/activity/fme_activity.sv``) holds each SRAM clock pin and each
+lane's delay clock to the same rule on the real traffic: an edge exactly in the cycles whose
+enable or ``scan_en`` is high.
+
+``tests/mutants/run.sh`` makes the project's own mutants, each in a scratch copy of the RTL: the
+ten of release 1.2 on the CLAMPED and REVISION lines, which the sign-off draw does not reach, and
+seven on the gating (each SRAM gate's enable tied high, the two gates swapped, each gate dropped
+from its pin, the gate's SE dropped, and the delay line's gate enable tied high). A mutant that
+ties an enable high changes only power, so only the unit bench or the activity checker can kill
+it. Every one is killed (273 s).
 
 The mutant draw of sign-off catches 28 of 30 over all modules and 18 of 20 in control logic
 (commit ``86c157a``, the frozen RTL). Four mutants survive, and none of them changes a port
 while ``scan_en`` is low:
 
 * the clock-gate enable of a lane's delay line stuck at 1, which clocks stages whose valid
-  bits already qualify them, so it only costs power;
+  bits already qualify them, so it only costs power (killed since release 1.3 by the activity
+  checker, among the project's own mutants);
 * an inverted bit of the 4MV rate table of blocks 1 and 3, which the mutation tool builds into
   the flop's hold path, so the bit toggles on each later clock of the table and is right again
   when the table is read after its fill;
@@ -802,5 +871,5 @@ while ``scan_en`` is low:
   source row register, so the register loads once more in the first cycle after reset and is
   loaded again by the first real source read before anything uses it.
 
-These are listed rather than tested, because the specification gives them no effect that a
-test at the ports could see.
+The other three are listed rather than tested, because the specification gives them no effect
+that a test at the ports could see.

@@ -2,7 +2,7 @@
 # Own mutants, each built in a scratch copy of the RTL and run on the benches
 #
 # Usage: tests/mutants/run.sh [LIST ...], LIST as tests/mutants/mutants.txt (the default). The unmutated design runs
-# first as "none" and must pass. Exits 1 if it fails or if any mutant survives.
+# first as "none" and must pass every bench. Exits 1 if it fails or if any mutant survives.
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
@@ -24,28 +24,18 @@ one() {
   start=$(date +%s)
   failed=""
 
-  # top-level bench, every run of design.json
-  files=$(python3 -c "import json, os, sys; print(' '.join(os.path.basename(f) for f in json.load(open(sys.argv[1]))['files']))" \
-    "$source/design.json" | sed "s|\([^ ]*\)|$dir/rtl/\1|g")
-  if verilator $top_flags --Mdir "$dir/obj" -I"$root/tb" -I"$dir/rtl" -I"$root" \
-       "$dir/rtl/macros/ICGx1_ASAP7_75t_R.v" "$dir/rtl/macros/fakeregfile_64x64.v" $files "$source/tb/fme_tb.sv" \
-       > "$dir/build.log" 2>&1 \
-     && make -s -C "$dir/obj" -f Vbench.mk -j 1 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE= >> "$dir/build.log" 2>&1; then
-    python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
-      "$source/design.json" > "$dir/runs"
-    while read -r args; do
-      log="$dir/run.$(echo "$args" | tr -d '+' | tr ' =' ',.').log"
-      timeout 120 "$dir/obj/bench" +verilator+seed+1 $args +period_ns=1 > "$log" 2>&1
-      if ! grep -q "^BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
-        failed="$failed $(echo "$args" | tr -d '+' | tr ' ' ',')"
-      fi
-    done < "$dir/runs"
-  else
-    failed="$failed build"
-  fi
+  # The unit benches run first, for "none" and for mutants of the files they cover. A mutant that one of them
+  # kills skips the top-level bench, which takes two minutes to build and run, unless it changes a file whose
+  # clock pins the activity checker watches.
+  changed() {
+    for file in "$@"; do
+      [ "$name" = none ] || ! cmp -s "$dir/rtl/$file" "$source/rtl/$file" && return 0
+    done
+    return 1
+  }
 
-  # fme_cfg unit bench, for mutants of fme_cfg
-  if [ "$name" = none ] || ! cmp -s "$dir/rtl/fme_cfg.sv" "$source/rtl/fme_cfg.sv"; then
+  # fme_cfg unit bench
+  if changed fme_cfg.sv; then
     if verilator $unit_flags -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$dir/unit" \
          --top-module fme_cfg_tb -o fme_cfg_tb \
          "$dir/rtl/macros/ICGx1_ASAP7_75t_R.v" "$dir/rtl/fme_clock_gate.sv" "$dir/rtl/fme_sync.sv" \
@@ -63,6 +53,53 @@ one() {
     fi
   fi
 
+  # fme_sram unit bench
+  if changed fme_sram.sv fme_clock_gate.sv macros/ICGx1_ASAP7_75t_R.v macros/fakeregfile_64x64.v; then
+    if verilator $unit_flags -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$dir/sram" \
+         --top-module fme_sram_tb -o fme_sram_tb \
+         "$dir/rtl/macros/ICGx1_ASAP7_75t_R.v" "$dir/rtl/macros/fakeregfile_64x64.v" "$dir/rtl/fme_clock_gate.sv" \
+         "$dir/rtl/fme_sram.sv" "$source/tests/unit/fme_sram_tb.sv" > "$dir/sram.build.log" 2>&1; then
+      for seed in 1 2; do
+        log="$dir/sram.$seed.log"
+        if ! timeout 120 "$dir/sram/fme_sram_tb" +verilator+seed+$seed +verilator+rand+reset+2 > "$log" 2>&1 \
+           || ! grep -q "^PASS" "$log"; then
+          failed="$failed sram:$seed"
+        fi
+      done
+    else
+      failed="$failed sram:build"
+    fi
+  fi
+
+  # Top-level bench with the gated clock activity checker bound in, every run of design.json. A run fails on
+  # either verdict. A mutant stops at its first failing run.
+  if [ -z "$failed" ] || changed fme.sv fme_sram.sv; then
+    files=$(python3 -c "import json, os, sys; print(' '.join(os.path.basename(f) for f in json.load(open(sys.argv[1]))['files']))" \
+      "$source/design.json" | sed "s|\([^ ]*\)|$dir/rtl/\1|g")
+    if verilator $top_flags --Mdir "$dir/obj" -I"$root/tb" -I"$dir/rtl" -I"$root" \
+         "$dir/rtl/macros/ICGx1_ASAP7_75t_R.v" "$dir/rtl/macros/fakeregfile_64x64.v" $files "$source/tb/fme_tb.sv" \
+         "$source/tests/activity/fme_activity.sv" > "$dir/build.log" 2>&1 \
+       && make -s -C "$dir/obj" -f Vbench.mk -j 1 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 OBJCACHE= >> "$dir/build.log" 2>&1; then
+      python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
+        "$source/design.json" > "$dir/runs"
+      while read -r args; do
+        run=$(echo "$args" | tr -d '+' | tr ' ' ',')
+        log="$dir/run.$(echo "$args" | tr -d '+' | tr ' =' ',.').log"
+        timeout 120 "$dir/obj/bench" +verilator+seed+1 $args +period_ns=1 > "$log" 2>&1
+        if ! grep -q "^BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
+          failed="$failed $run"
+        elif ! grep -q "^ACTIVITY PASS" "$log" || grep -q "ACTIVITY FAIL" "$log"; then
+          failed="$failed $run:activity"
+        fi
+        if [ "$name" != none ] && [ -n "$failed" ]; then
+          break
+        fi
+      done < "$dir/runs"
+    else
+      failed="$failed build"
+    fi
+  fi
+
   echo "$(( $(date +%s) - start ))|$failed" > "$dir/result"
 }
 
@@ -76,33 +113,37 @@ rm -rf "$out"
 mkdir -p "$out"
 begin=$(date +%s)
 
-# scratch copies, each with one change
+# Scratch copies. Lines of one name are changes to one copy.
 mkdir -p "$out/none"
 cp -r "$source/rtl" "$out/none/rtl"
 cat "$@" | grep -v '^#' | grep -v '^$' > "$out/list"
 echo none > "$out/names"
+: > "$out/broken"
 status=0
 while IFS="$(printf '\t')" read -r name file text replacement; do
-  mkdir -p "$out/$name"
-  cp -r "$source/rtl" "$out/$name/rtl"
-  if python3 - "$out/$name/$file" "$text" "$replacement" <<'EOF'
+  if [ ! -d "$out/$name" ]; then
+    mkdir -p "$out/$name"
+    cp -r "$source/rtl" "$out/$name/rtl"
+    echo "$name" >> "$out/names"
+  fi
+  if ! python3 - "$out/$name/$file" "$text" "$replacement" <<'PYTHON'
 import sys
 path, text, replacement = sys.argv[1:]
 source = open(path).read()
 if source.count(text) != 1:
     sys.exit(f"{path}: the text occurs {source.count(text)} times")
 open(path, "w").write(source.replace(text, replacement))
-EOF
+PYTHON
   then
-    echo "$name" >> "$out/names"
-  else
     echo "$name: not applied"
+    echo "$name" >> "$out/broken"
     status=1
   fi
 done < "$out/list"
+grep -v -x -F -f "$out/broken" "$out/names" > "$out/runnable"
 
 # four at a time, one thread each
-xargs -P 4 -n 1 "$root/tests/mutants/run.sh" --one < "$out/names"
+xargs -P 4 -n 1 "$root/tests/mutants/run.sh" --one < "$out/runnable"
 
 printf '%-20s %-9s %8s  %s\n' mutant verdict seconds "failing runs"
 while read -r name; do
@@ -118,6 +159,6 @@ while read -r name; do
     status=1
   fi
   printf '%-20s %-9s %8s %s\n' "$name" "$verdict" "$seconds" "$failed"
-done < "$out/names"
+done < "$out/runnable"
 echo "total $(( $(date +%s) - begin )) s"
 exit $status

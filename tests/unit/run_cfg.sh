@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit tests of fme_cfg and the wrappers under Verilator
+# Unit tests of fme_cfg, the gated SRAM wrapper and the other wrappers under Verilator
 set -e
 cd "$(dirname "$0")/../.."
 out=build/unit/cfg
@@ -11,6 +11,10 @@ flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1p
 verilator $flags --Mdir "$out/wrappers" --top-module fme_wrappers_tb -o fme_wrappers_tb \
   rtl/macros/ICGx1_ASAP7_75t_R.v rtl/macros/fakeregfile_64x64.v rtl/fme_clock_gate.sv rtl/fme_sync.sv \
   rtl/fme_reset_sync.sv rtl/fme_sram.sv tests/unit/fme_wrappers_tb.sv > "$out/wrappers.build.log" 2>&1
+
+verilator $flags --Mdir "$out/sram" --top-module fme_sram_tb -o fme_sram_tb \
+  rtl/macros/ICGx1_ASAP7_75t_R.v rtl/macros/fakeregfile_64x64.v rtl/fme_clock_gate.sv rtl/fme_sram.sv \
+  tests/unit/fme_sram_tb.sv > "$out/sram.build.log" 2>&1
 
 verilator $flags --Mdir "$out/cfg" --top-module fme_cfg_tb -o fme_cfg_tb \
   rtl/macros/ICGx1_ASAP7_75t_R.v rtl/fme_clock_gate.sv rtl/fme_sync.sv rtl/fme_reset_sync.sv rtl/fme_cfg.sv \
@@ -28,6 +32,9 @@ run() {
 }
 
 run wrappers "$out/wrappers/fme_wrappers_tb" +verilator+seed+1
+for seed in 1 2; do
+  run "sram.$seed" "$out/sram/fme_sram_tb" +verilator+seed+$seed +verilator+rand+reset+2
+done
 for test in defaults banks gap w1c switch same_cycle clamped rst_sweep cfg_rst_sweep both_sweep; do
   for seed in 1 2; do
     run "$test.$seed" "$out/cfg/fme_cfg_tb" +verilator+seed+$seed +verilator+rand+reset+2 +test=$test
