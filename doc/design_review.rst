@@ -311,6 +311,12 @@ Covering runs are named as the testbench runs them (``workload``, ``switch``, ``
        describes the SRAM gates.
      - reading only; the behaviour is covered by ``tests/unit/fme_sram_tb.sv``
 
+The gating of four register groups of ``fme_decide`` in release 1.3 was reviewed in the same way
+after its RTL was written, and no fault was shown. The reviewer worked every reader of the gated
+registers, reset in the cycles of ``final_go`` and ``gather_valid``, shift and capture, and the
+enable paths, and saw ``make check-formal`` fail in 13 s with the compose gate enabled a cycle
+early.
+
 Found sound by the first review: the stream framing against the bank layout, the filter reach
 of every candidate in the 12x12 window, the rounding formulas (checked against a public VC-1
 implementation, not against SMPTE 421M itself), the 320, 384 and 576-cycle schedules, the row

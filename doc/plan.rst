@@ -843,16 +843,17 @@ of that pin's access and none otherwise while ``scan_en`` is low, one in every c
 high, and the same from the first capture edge after ``scan_en`` falls. It compares every word
 read with the ungated macro's, a read of the address written in the same cycle among them,
 across the bench's own resets with the enables low or random. A checker bound into the block
-for the top-level runs (``tests/activity/fme_activity.sv``) holds each SRAM clock pin and each
-lane's delay clock to the same rule on the real traffic: an edge exactly in the cycles whose
-enable or ``scan_en`` is high.
+for the top-level runs (``tests/activity/fme_activity.sv``) holds each SRAM clock pin, each
+lane's delay clock and the four new gates of ``fme_decide`` to the same rule on the real traffic:
+an edge exactly in the cycles whose enable or ``scan_en`` is high.
 
 ``tests/mutants/run.sh`` makes the project's own mutants, each in a scratch copy of the RTL: the
 ten of release 1.2 on the CLAMPED and REVISION lines, which the sign-off draw does not reach, and
-seven on the gating (each SRAM gate's enable tied high, the two gates swapped, each gate dropped
-from its pin, the gate's SE dropped, and the delay line's gate enable tied high). A mutant that
-ties an enable high changes only power, so only the unit bench or the activity checker can kill
-it. Every one is killed (273 s).
+eleven on the gating (each SRAM gate's enable tied high, the two gates swapped, each gate dropped
+from its pin, the gate's SE dropped, the delay line's gate enable and each new ``fme_decide``
+gate's enable tied high). A mutant that ties an enable high changes only power, so only the unit
+bench or the activity checker can kill it. Every one is killed (377 s beside a place-and-route
+run).
 
 The mutant draw of sign-off catches 28 of 30 over all modules and 18 of 20 in control logic
 (commit ``86c157a``, the frozen RTL). Four mutants survive, and none of them changes a port

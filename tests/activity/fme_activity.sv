@@ -1,4 +1,4 @@
-// Gated clock activity checks, bound into fme and its SRAM banks for the top-level testbench
+// Gated clock activity checks, bound into fme, its SRAM banks and its decision unit for the top-level testbench
 
 package fme_activity_pkg;
   int pins = 0;
@@ -76,9 +76,9 @@ module fme_activity #(
     );
   end
 
-  // Six banks of two clock pins each, besides the lanes
+  // Six banks of two clock pins each and four decision unit gates, besides the lanes
   final begin
-    if (fme_activity_pkg::errors == 0 && fme_activity_pkg::pins == LANES + 12) begin
+    if (fme_activity_pkg::errors == 0 && fme_activity_pkg::pins == LANES + 12 + 4) begin
       $display("ACTIVITY PASS: %0d gated clock pins", fme_activity_pkg::pins);
     end else begin
       $display("ACTIVITY FAIL: %0d gated clock pins, %0d cycles with a wrong number of edges", fme_activity_pkg::pins,
@@ -112,4 +112,41 @@ bind fme_sram fme_activity_pin #(
   .enable  (ren),
   .scan_en (scan_en),
   .pin     (u_macro.rclk)
+);
+
+// Decision unit gates, each also open in reset
+bind fme_decide fme_activity_pin #(
+  .NAME ("a_clk")
+) u_a_activity (
+  .clk     (clk),
+  .enable  (a_now | rst),
+  .scan_en (scan_en),
+  .pin     (a_clk)
+);
+
+bind fme_decide fme_activity_pin #(
+  .NAME ("b_clk")
+) u_b_activity (
+  .clk     (clk),
+  .enable  (b2_valid | rst),
+  .scan_en (scan_en),
+  .pin     (b_clk)
+);
+
+bind fme_decide fme_activity_pin #(
+  .NAME ("gather_clk")
+) u_gather_activity (
+  .clk     (clk),
+  .enable  (final_go | rst),
+  .scan_en (scan_en),
+  .pin     (gather_clk)
+);
+
+bind fme_decide fme_activity_pin #(
+  .NAME ("compose_clk")
+) u_compose_activity (
+  .clk     (clk),
+  .enable  (gather_valid | rst),
+  .scan_en (scan_en),
+  .pin     (compose_clk)
 );

@@ -73,7 +73,7 @@ one() {
 
   # Top-level bench with the gated clock activity checker bound in, every run of design.json. A run fails on
   # either verdict. A mutant stops at its first failing run.
-  if [ -z "$failed" ] || changed fme.sv fme_sram.sv; then
+  if [ -z "$failed" ] || changed fme.sv fme_sram.sv fme_decide.sv; then
     files=$(python3 -c "import json, os, sys; print(' '.join(os.path.basename(f) for f in json.load(open(sys.argv[1]))['files']))" \
       "$source/design.json" | sed "s|\([^ ]*\)|$dir/rtl/\1|g")
     if verilator $top_flags --Mdir "$dir/obj" -I"$root/tb" -I"$dir/rtl" -I"$root" \
