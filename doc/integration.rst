@@ -7,23 +7,22 @@ edge from the integer search, sends results from its east edge to mode decision,
 clocks, resets, register port and scan pins on the south edge. The chip team places and
 connects both instances without opening them.
 
-This is release 1.2 of the block: release 1.1 with STATUS bit 4 (CLAMPED) and ID REVISION = 1
-added as a metal-only change with spare cells (``doc/plan.rst``, Release 1.2). Figures marked
-r24 are those of release 1.1 and hold for 1.2 wherever the change did not reach them. The others
-were measured on the final database of the release run r28 (commit ``b0b5959``, one ``make
-signoff`` from a clean checkout, whose rebuilt base equalled the 1.1 layout as released), either
-by our own scripts on the routed block and its views or, where the text says so, by sign-off.
-That run ended ``SIGNOFF PASS fme_eco: 30 passed``, with ``--release`` too, and the read-back
-check of the views below passed at SS and FF. Its layout and views equal those of run r26,
-which first made the change on the 1.1 base, byte for byte but for the dates in the SPEF and
-GDS. Integrate r28's views.
+This is release 1.3 of the block: release 1.2's function, with each SRAM clock pin gated by its
+own access and four register groups of the decision unit gated, re-implemented on the 1.2
+outline, macro places, pins and supply grid (``doc/plan.rst``, Release 1.3). The figures were
+measured on the final database of run r30 (commit ``aef633e``, one ``make signoff`` from an
+empty build folder), either by our own scripts on the routed block and its views or, where the
+text says so, by sign-off. Every sign-off check of r30 passed but the record of main figures,
+which still held 1.2's power, and the read-back check of the views below passed at SS and FF.
 
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-The chip replaces every view of 1.1 with that of 1.2. ``fme.lef`` is byte for byte that of 1.1,
-so the placement, pins, blockages and supply connections of both instances stay as they are.
+The chip replaces every view of 1.2 with that of 1.3 and changes nothing else. The abstract is
+the same: the die, and every signal pin's layer, centre and size, equal release 1.2's pin table
+and pin plan as committed at ``b0b5959`` (``tests/abstract/check.py``), and the supply pins and
+obstructions follow from the same floorplan and grid scripts.
 
 .. list-table::
    :header-rows: 1
@@ -31,40 +30,52 @@ so the placement, pins, blockages and supply connections of both instances stay 
 
    * - view
      - change
-   * - ``fme.v``, ``fme_pg.v``
-     - the same instances. 16 spare cells are connected (``fme_spares.csv`` marks them
-       ``used``), with 16 new nets and 15 nets of 1.1 that gained or lost a pin
-   * - ``fme.spef``
-     - new parasitics for the 31 changed nets and for the 25 neighbours that the routing pass
-       moved, and those of 1.1 for every other net
-   * - ``fme.gds``
-     - metal and vias change on M1 to M6 and V1 to V5 (11 masks). Base layers, M7 to M9 and the
-       supply grid are unchanged
+   * - ``fme.v``, ``fme_pg.v``, ``fme.spef``, ``fme.gds``
+     - new, from a new layout. 16 more clock gates (12 at the SRAM clock pins, four in the
+       decision unit); the CLAMPED flag is an ordinary flop, and all 102 spare groups are free
    * - timing views
-     - new, from the patched layout. The register port is unchanged within 0.1 ps, and so are the
-       other port groups within 0.3 ps, except the results: ``res_data[51]``'s flop now also drives
-       the 76 µm branch to the set term, so the results keep 238.3 ps of setup at SS (276.1 in 1.1)
-       and 367.4 ps at FF (377.2), of the 500 ps budget
+     - new. The mean insertion of ``clk`` and ``cfg_clk`` at SS and FF is within 0.4 ps of
+       1.2's (below), so the chip clocks the registers beside each instance as before
    * - ``fme_scan_chains.txt``
-     - chain 10 has one more flop, and its data at ``scan_out[10]`` is no longer inverted
+     - new chain orders and lengths (below); 17 chains on the same pins
+   * - ``fme_spares.csv``
+     - new places; every spare is free
    * - ``fme_func.sdc``, ``fme_shift.sdc``
      - the same constraints and reference registers
+   * - power
+     - 45.9 mW at TT on the workload against 72.4 mW, and a static IR drop of 0.69% on VDD and
+       0.61% on VSS against 1.44% and 1.30%, so the chip's grid budget below still holds
 
-The views to integrate are those that the release run built. Rebuilds on this machine repeated
-the 1.1 base exactly in runs r22, r24 and r28, and detailed routing repeated under load in r23,
-but r27, run beside other jobs, mirrored one cell differently in the clock tree stage and
-differed from there on; the cause was not found. ``make signoff`` therefore holds the rebuilt
-base to r24 (``make check_base``) and fails where it differs. A rebuild on another machine matched release 1.0 to global routing but not after
-detailed routing, by a few picoseconds of slack, so a rebuilt block must be signed off on its
-own before its views replace these. Each release run records its tool versions and machine in
-``build/fme/logs/tool_versions.txt``.
+The mean insertion of 1.2 and 1.3, from the clock views (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - clock, corner
+     - 1.2 (r28)
+     - 1.3 (r30)
+   * - ``clk``, SS
+     - 200.4
+     - 200.6
+   * - ``clk``, FF
+     - 126.7
+     - 126.6
+   * - ``cfg_clk``, SS
+     - 77.4
+     - 77.8
+   * - ``cfg_clk``, FF
+     - 51.0
+     - 51.4
+
+A rebuild of the block must be signed off on its own before its views replace these. Each
+release run records its tool versions and machine in ``build/fme/logs/tool_versions.txt``.
 
 
 Hand-off views
 --------------
 
-``make patched`` builds every view from the final database of release 1.2 and its files, and
-puts them in ``build/eco/fme/views/``. ``make views`` does the same for the 1.1 base in
+``make views`` builds every view from the final database and its files, and puts them in
 ``build/fme/views/``.
 
 .. list-table::
@@ -258,12 +269,13 @@ instance from its south edge to its north edge, and ties them to its own grid ou
 block, for example with M8 straps north and south of it. In the chip's M9 grid, an instance
 origin x0 is legal when a chip VSS strap is centred at x0 + 8.32 µm.
 
-The block's static IR drop measured 1.437% on VDD and 1.301% on VSS (10.1 mV and 9.1 mV) in
-the sign-off run r24, fed at its M9 pins, with 7.5 mW for each SRAM bank (its Liberty power on
-the workload and the 2 mW that the limits add), so it is an estimate. Block and chip drops add
-up and the limit is 2% per rail, so the chip's grid must keep its own drop, from its supply to
-the block's M9 pins, within 0.56% on VDD and 0.69% on VSS (3.9 mV and 4.8 mV at 0.7 V, rounded
-down).
+The block's static IR drop measured 0.692% on VDD and 0.608% on VSS (4.8 mV and 4.3 mV) in
+the sign-off run r30, fed at its M9 pins, with each SRAM bank at its Liberty power on the
+workload plus the 2 mW that the limits add, so it is an estimate. Block and chip drops add up
+and the limit is 2% per rail. The chip's grid was budgeted on release 1.2's drop (1.437% and
+1.301%), so it must keep its own drop, from its supply to the block's M9 pins, within 0.56% on
+VDD and 0.69% on VSS (3.9 mV and 4.8 mV at 0.7 V, rounded down), and 1.3 leaves more margin
+than that.
 
 
 Clocks and resets
@@ -304,10 +316,10 @@ Insertion delay
 
 Each instance has its own clock trees, each from a BUFx16f root. The table gives the insertion
 delay from a sharp edge at the pin to the registers (SRAM banks aside), with propagated clocks
-and the extracted parasitics, as ``flow/timing_model.tcl`` writes it to the clock views (r24).
+and the extracted parasitics, as ``flow/timing_model.tcl`` writes it to the clock views (r30).
 Earliest and latest count the 5% OCV, and the mean is over the midpoints.
 
-.. list-table:: Insertion delay at the registers (ps), r24
+.. list-table:: Insertion delay at the registers (ps), r30
    :header-rows: 1
    :widths: 16 12 12 12 12 36
 
@@ -318,34 +330,36 @@ Earliest and latest count the 5% OCV, and the mean is over the midpoints.
      - registers
      - reference register (early to late)
    * - ``clk``, SS
-     - 166.3
-     - 200.4
-     - 257.2
-     - 10,444
-     - 184.3 to 216.5
+     - 164.9
+     - 200.6
+     - 233.2
+     - 10,445
+     - 184.5 to 216.7
    * - ``clk``, FF
      - 105.3
-     - 126.7
-     - 172.1
-     - 10,444
-     - 116.8 to 136.5
+     - 126.6
+     - 148.4
+     - 10,445
+     - 116.8 to 136.3
    * - ``cfg_clk``, SS
-     - 62.4
-     - 77.4
-     - 94.3
+     - 62.9
+     - 77.8
+     - 95.6
      - 122
-     - 72.7 to 86.3
+     - 72.7 to 86.0
    * - ``cfg_clk``, FF
-     - 41.5
-     - 51.0
-     - 61.0
+     - 42.0
+     - 51.4
+     - 61.4
      - 122
-     - 47.8 to 56.4
+     - 47.3 to 55.7
 
 The ``clk`` registers include the 102 spare flops.
 
-With a BUFx4 driving the pin, as sign-off has it, the mean ``clk`` arrival was 226.9 ps at SS in
-the sign-off run r24, and the project's clock tree check found the latest clock pin at 285.9 ps.
+With a BUFx4 driving the pin, as sign-off has it, the mean ``clk`` arrival was 227.0 ps at SS in
+the sign-off run r30, and the project's clock tree check found the latest clock pin at 270.8 ps.
+The SRAM clock pins, each behind its gate, lay 17.9 to 25.1 ps after the registers' mean at SS
+and 5.3 to 12.4 ps after it at FF.
 
 The port budgets count from the reference register, so the chip balances each instance's
 ``clk`` pin as a sink whose own insertion is the block's mean: the integer search registers
@@ -356,9 +370,9 @@ two instances exchange no signals, so skew between them costs nothing inside the
 Liberty views carry the internal tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on each clock pin.
 
-The block meets its own skew target at its ports. In the sign-off run r24 every port register
-of ``clk`` lay within 20.9 ps of the mean ``clk`` arrival at SS and within 11.9 ps at FF,
-against a limit of 50 ps. Those of ``cfg_clk`` lay within 9.3 ps at SS and 5.8 ps at FF.
+The block meets its own skew target at its ports. In the sign-off run r30 every port register
+of ``clk`` lay within 22.9 ps of the mean ``clk`` arrival at SS and within 12.0 ps at FF,
+against a limit of 50 ps. Those of ``cfg_clk`` lay within 10.3 ps at SS and 5.8 ps at FF.
 
 
 Port budgets
@@ -397,10 +411,10 @@ name. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in b
 
 The read-back check (below) times two instances from the Liberty views against these budgets,
 next to the block's own port slack, timed flat from the hand-off netlist, SPEF and SDC as in
-sign-off. The worst slack of each group, in ps, on the final database of r24, with the
+sign-off. The worst slack of each group, in ps, on the final database of r30, with the
 instances read from its early and late views:
 
-.. list-table:: Port slack at SS (setup and hold), block and each instance, r24
+.. list-table:: Port slack at SS (setup and hold), block and each instance, r30
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -412,63 +426,63 @@ instances read from its early and late views:
      - pipe 0
      - pipe 1
    * - samples and vectors
-     - 306.8
-     - 304.0
-     - 304.0
-     - 45.6
-     - 40.4
-     - 40.4
+     - 307.1
+     - 304.2
+     - 304.2
+     - 41.1
+     - 34.3
+     - 34.3
    * - results
-     - 276.1
-     - 278.7
-     - 278.7
-     - 95.6
-     - 94.9
-     - 94.9
+     - 272.7
+     - 273.4
+     - 273.4
+     - 99.0
+     - 98.2
+     - 98.2
    * - register port in
-     - 1826.1
-     - 1823.4
-     - 1823.4
-     - 37.1
-     - 32.2
-     - 32.2
+     - 1824.0
+     - 1819.8
+     - 1819.8
+     - 44.3
+     - 38.7
+     - 38.7
    * - register port out
-     - 1728.3
-     - 1729.1
-     - 1729.1
-     - 103.1
-     - 102.4
-     - 102.4
+     - 1760.0
+     - 1760.8
+     - 1760.8
+     - 118.1
+     - 117.5
+     - 117.5
    * - scan, chains 0 to 15, in
-     - 439.7
-     - 436.7
-     - 436.7
-     - 17.0
-     - 13.0
-     - 13.0
+     - 473.8
+     - 471.8
+     - 471.8
+     - 23.1
+     - 19.0
+     - 19.0
    * - scan, chains 0 to 15, out
-     - 393.5
-     - 394.3
-     - 394.3
-     - 90.6
-     - 89.9
-     - 89.9
+     - 409.2
+     - 410.0
+     - 410.0
+     - 83.3
+     - 82.6
+     - 82.6
    * - scan, chain 16, in
-     - 2647.3
-     - 2644.6
-     - 2644.6
-     - 34.9
-     - 30.6
-     - 30.6
+     - 2649.9
+     - 2647.4
+     - 2647.4
+     - 29.5
+     - 25.3
+     - 25.3
    * - scan, chain 16, out
-     - 2542.2
-     - 2543.2
-     - 2543.2
-     - 186.2
-     - 185.5
-     - 185.5
+     - 2573.6
+     - 2574.7
+     - 2574.7
+     - 159.6
+     - 158.8
+     - 158.8
 
-.. list-table:: Port slack at FF (setup and hold), block and each instance, r24
+.. list-table:: Port slack at FF (setup and hold), block and each instance, r30
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -480,68 +494,68 @@ instances read from its early and late views:
      - pipe 0
      - pipe 1
    * - samples and vectors
-     - 423.4
-     - 422.0
-     - 422.0
+     - 439.2
+     - 438.3
+     - 438.3
+     - 9.5
+     - 7.5
+     - 7.5
+   * - results
+     - 374.9
+     - 375.8
+     - 375.8
+     - 44.6
+     - 43.8
+     - 43.8
+   * - register port in
+     - 1896.8
+     - 1894.7
+     - 1894.7
+     - 12.5
+     - 10.2
+     - 10.2
+   * - register port out
+     - 1870.3
+     - 1871.1
+     - 1871.1
+     - 55.8
+     - 55.1
+     - 55.1
+   * - scan, chains 0 to 15, in
+     - 550.7
+     - 549.6
+     - 549.6
+     - 11.5
+     - 9.5
+     - 9.5
+   * - scan, chains 0 to 15, out
+     - 535.6
+     - 536.2
+     - 536.2
+     - 41.8
+     - 41.1
+     - 41.1
+   * - scan, chain 16, in
+     - 2709.3
+     - 2708.1
+     - 2708.1
+     - 11.6
      - 9.9
-     - 7.8
-     - 7.8
-   * - results
-     - 377.2
-     - 379.3
-     - 379.3
-     - 43.1
-     - 42.3
-     - 42.3
-   * - register port in
-     - 1898.5
-     - 1897.2
-     - 1897.2
-     - 10.1
-     - 8.1
-     - 8.1
-   * - register port out
-     - 1861.9
-     - 1862.7
-     - 1862.7
-     - 47.5
-     - 46.8
-     - 46.8
-   * - scan, chains 0 to 15, in
-     - 541.2
-     - 540.3
-     - 540.3
-     - 12.7
-     - 11.1
-     - 11.1
-   * - scan, chains 0 to 15, out
-     - 525.2
-     - 526.1
-     - 526.1
-     - 46.9
-     - 46.2
-     - 46.2
-   * - scan, chain 16, in
-     - 2705.1
-     - 2703.9
-     - 2703.9
-     - 17.5
-     - 15.8
-     - 15.8
+     - 9.9
    * - scan, chain 16, out
-     - 2655.7
-     - 2656.5
-     - 2656.5
-     - 93.0
-     - 92.1
-     - 92.1
+     - 2670.2
+     - 2671.1
+     - 2671.1
+     - 81.0
+     - 80.1
+     - 80.1
 
 The block meets every budget at both corners, and the views agree with it within the bounds of
-the read-back check. At the inputs they read up to 5.2 ps pessimistic (samples and vectors,
-hold at SS). At the outputs they read up to 2.6 ps optimistic for setup (results at SS) and up
-to 0.9 ps pessimistic for hold. The smallest hold margins of the block are at FF on the samples
-and vectors (9.9 ps), the register port inputs (10.1 ps) and the scan inputs of chains 0 to 15
-(12.7 ps), so the chip must not deliver these earlier than its budget says.
+the read-back check. At the inputs they read up to 6.8 ps pessimistic (samples and vectors,
+hold at SS). At the outputs they read up to 0.9 ps optimistic for setup (results at FF) and up
+to 0.8 ps pessimistic for hold. The smallest hold margins of the block are at FF on the samples
+and vectors (9.5 ps), the scan inputs of both kinds (11.5 and 11.6 ps) and the register port
+inputs (12.5 ps), so the chip must not deliver these earlier than its budget says.
 
 
 Scan chains
@@ -549,11 +563,8 @@ Scan chains
 
 There are 17 chains. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15
 shift on ``clk`` and chain 16 on ``cfg_clk``, both at up to 100 MHz in the ``shift`` mode, with
-``scan_en`` high. The lengths below are those of the chain list of release 1.2, which is also
-the view ``fme_scan_chains.txt``. Release 1.2 put the CLAMPED flag's flop (``spare_0_11_12``)
-on chain 10, between ``u_cfg/table1[46]_reg`` and ``u_cfg/table1[41]_reg``, so chain 10 has
-654 flops where 1.1 had 653, and its data at ``scan_out[10]`` is no longer inverted. The other
-101 spare flops are on no chain.
+``scan_en`` high. The lengths below are those of the chain list of release 1.3, which is also
+the view ``fme_scan_chains.txt``. The 102 spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -563,13 +574,13 @@ on chain 10, between ``u_cfg/table1[46]_reg`` and ``u_cfg/table1[41]_reg``, so c
      - clock
      - flops
      - data at ``scan_out``
-   * - 0, 1, 2, 4, 5, 6, 7, 10, 11, 12, 15
+   * - 0, 2, 3, 6, 9, 10, 11, 13, 14, 15
      - ``clk``
-     - 656, 636, 654, 648, 644, 644, 648, 654, 642, 638, 646
+     - 652, 635, 648, 648, 652, 638, 652, 648, 654, 634
      - as shifted in
-   * - 3, 8, 9, 13, 14
+   * - 1, 4, 5, 7, 8, 12
      - ``clk``
-     - 643, 651, 645, 647, 647
+     - 655, 645, 649, 639, 651, 643
      - inverted
    * - 16
      - ``cfg_clk``
@@ -577,8 +588,8 @@ on chain 10, between ``u_cfg/table1[46]_reg`` and ``u_cfg/table1[41]_reg``, so c
      - as shifted in
 
 Every scan flop has an inverted output only, so a bit that enters a chain of L flops leaves it
-after L shift cycles, inverted when L is odd. Loading the longest chain (chain 0) takes 656
-cycles, 6.56 µs at 100 MHz.
+after L shift cycles, inverted when L is odd. Loading the longest chain (chain 1) takes 655
+cycles, 6.55 µs at 100 MHz.
 
 ``scan_en`` is held low in functional operation, and the ``func`` mode holds it at 0. In the
 ``shift`` mode it is timed like the other shift inputs, 0 to 3.0 ns of ``clk``, so sign-off
@@ -608,7 +619,8 @@ for one. Instances are named ``spare_R_CC_N`` (grid row R, column CC, cell N of 
 Every input of a free spare is tied low through its group's ``TIELOx1`` and every output is
 open. The spare flops are clocked by ``clk`` from the register tree, and a free one is on no
 scan chain. ``fme_spares.csv`` marks each spare ``free`` or ``used``. Release 1.2 used 16 of
-them (``doc/plan.rst``, Release 1.2).
+them (``doc/plan.rst``, Release 1.2). Release 1.3 was built whole from its sources, so every
+spare of it is free.
 
 A metal-only change uses a spare like this, and release 1.2 was made this way:
 
@@ -620,13 +632,11 @@ A metal-only change uses a spare like this, and release 1.2 was made this way:
 4. Route only the changed nets, on M2 to M7 with their pin vias on M1, with every other wire
    held. M8 and M9 hold the supply mesh and do not change.
 
-**Revision number.** REVISION in ID bits 15:8 is the OR of ``select_id`` into the D input of
-the read-back register of each bit that is 1. Release 1.2 sets bit 8 with a spare inverter on
-``read_value[8]`` and a spare NAND2 with ``select_id``'s inverted flop output. A later
-metal-only change sets another bit ``8 + k`` in the same way, with an inverter and a NAND2 from
-a free group near ``u_cfg/read_data[8 + k]_reg``, and clears bit 8 by joining
-``u_cfg/read_data[8]_reg/D`` to ``read_value[8]`` again and tying the two spares' inputs back
-to their group's tie net.
+**Revision number.** REVISION in ID bits 15:8 reads 1. Release 1.2 set bit 8 with a spare
+inverter and a spare NAND2 on the read-back path; since release 1.3 it is in the RTL
+(``fme_cfg``, parameter ``REVISION``) and synthesized like the rest. A later metal-only change
+sets another bit ``8 + k`` with an inverter and a NAND2 from a free group near
+``u_cfg/read_data[8 + k]_reg``, ORing ``select_id`` into that register's D input.
 
 The chip's own ECO flow then times the change with the block's netlist, as for any other
 change inside a hard macro.
@@ -635,9 +645,10 @@ change inside a hard macro.
 Power
 -----
 
-The block took 72.4 mW at TT on the sustained workload of the testbench in the sign-off run r24,
-of which 45.1 mW is in the six SRAM banks. It is an estimate, because the banks have a
-typical-only model. Two instances take about 145 mW, about 207 mA at 0.7 V.
+The block took 45.9 mW at TT on the sustained workload of the testbench in the sign-off run r30,
+of which 19.7 mW is in the six SRAM banks (12 mW of it the 2 mW a bank that the limits add).
+Release 1.2 took 72.4 mW. It is an estimate, because the banks have a typical-only model. Two
+instances take about 92 mW, about 131 mA at 0.7 V.
 
 
 Read-back check

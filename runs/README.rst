@@ -367,3 +367,30 @@ working tree while the engine was still being written; its unit boundaries and s
      - 0, drc passed
      - 10,759
      - `r28_release <r28_release.rst>`_
+   * - r29
+     - b0b5959 (r28's sign-off outputs)
+     - power of release 1.2 by group from sign-off's instance power and activity: SRAM clock pins 32.3 of
+       72.4 mW, bank access shares, 1,152 ungated ``fme_decide`` flops at 2.2 mW; the reason for release 1.3
+     - 2
+     - 74,508
+     - +28.1
+     - 0
+     - +9.8
+     - 0
+     - 0, drc passed
+     - 10,759
+     - `r29_power12 <r29_power12.rst>`_
+   * - r30
+     - aef633e, worktree, empty build folder
+     - release 1.3 flow, synthesis to sign-off: every check passes but ``record`` (1.2's power); 45.9 mW,
+       mean insertion within 0.4 ps of 1.2, IR 0.69% / 0.61%, every project check and the abstract check pass;
+       its figures recorded in ``signoff.csv``
+     - 2
+     - 74,858
+     - +29.5
+     - 0
+     - +9.4
+     - 0
+     - 0, drc passed
+     - 10,792
+     - `r30_flow <r30_flow.rst>`_

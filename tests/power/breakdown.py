@@ -451,7 +451,7 @@ def main():
         print(f"  {name.split('/')[0]:6s} {'  '.join(shares)}")
         pulsed_total += pulsed
     print(f"  clock pins pulsed only in their access cycles: {mw(pulsed_total):.3f} mW for "
-          f"{len(macros)} macros, against {mw(groups['SRAM clock pins']):.3f} mW free-running")
+          f"{len(macros)} macros, against {mw(groups['SRAM clock pins']):.3f} mW as simulated")
     print()
 
     # Clock gating of the registers
