@@ -411,7 +411,8 @@ and did not converge, because it moved their neighbours as well.
 Port registers and SRAM gates need no subtree of their own, and ``cfg_clk`` has its one tree
 with no balancing pass. After balancing, the port registers of ``clk`` lay within ±20 ps of the
 mean at SS and FF, and the SRAM clock pins about 10 ps before it, in the trial runs of this plan
-on the r11 placement. Sign-off holds every port register within 50 ps of the mean at every
+on the r11 placement. Since release 1.3 each SRAM clock pin follows its gate by one gate delay,
+and lies after the mean (Release 1.3). Sign-off holds every port register within 50 ps of the mean at every
 corner. No clock gate drives another, so the tree on the two root nets reaches every gate.
 Clock wires are estimated on M5 (19 Ω/µm rather than the platform's 51 Ω/µm) and are routed on
 M4 to M7, so that the routed tree matches its estimate.
@@ -775,7 +776,11 @@ level with the pin it drives, the read gate one row below the write gate. The tr
 the gate as a sink where the pin was, and the pin follows one ICGx5 delay later (27 to 29 ps at
 FF, 49 to 53 ps at SS). That delay helps setup into the macro and costs hold at its inputs, where
 the macro asks for 50 ps, so the hold repair after the tree buffers more SRAM input pins than in
-1.2 (R30). The read data paths lose the same delay from about 380 ps of slack at SS.
+1.2 (R30). The read data paths lose the same delay from about 380 ps of slack at SS. In run r30
+the SRAM pins lay 17.9 to 25.1 ps after the registers' mean at SS and 5.3 to 12.4 ps after it at
+FF, the tree stage placed 1,435 hold buffers (1.2: 1,451), and the SRAM inputs kept +10.8 ps of
+hold at FF after the repair. The latest SRAM enable, the source banks' read, met the gate's setup
+with 364.6 ps at SS, and the read data 352.9 ps.
 
 **Decision unit.** The power report of 1.2 also found 1,152 ungated flops in ``fme_decide``,
 costing 2.2 mW with their share of the tree, most of them changing in under 5% of the cycles. Four
@@ -790,9 +795,11 @@ its frozen RTL, with the result data compared while ``result_valid`` is set.
 and its grid budget rests on the block's IR drop. So the mean insertion of ``clk`` and
 ``cfg_clk`` at SS and FF must stay within 5 ps of 1.2's (200.4 and 126.7 ps for ``clk``, 77.4 and
 51.0 ps for ``cfg_clk``, from the 1.2 clock views), and the IR drop on each rail must be no higher
-than 1.2's (VDD 1.44%, VSS 1.30%). ``tests/abstract/check.py`` holds the LEF to 1.2's die, pin
+than 1.2's (VDD 1.44%, VSS 1.30%). Run r30 gave 200.6, 126.6, 77.8 and 51.4 ps, and 0.69% and
+0.61%. ``tests/abstract/check.py`` holds the LEF to 1.2's die, pin
 table and pin plan as committed at ``b0b5959``. The target for power on the workload at TT is at
-most 50.0 mW, a goal in ``signoff/fme.toml``.
+most 50.0 mW, a goal in ``signoff/fme.toml``; r30 took 45.9 mW, of which the SRAM clock pins
+6.9 mW.
 
 Verification
 ------------
