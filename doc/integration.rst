@@ -10,10 +10,10 @@ connects both instances without opening them.
 This is release 1.3 of the block: release 1.2's function, with each SRAM clock pin gated by its
 own access and four register groups of the decision unit gated, re-implemented on the 1.2
 outline, macro places, pins and supply grid (``doc/plan.rst``, Release 1.3). The figures were
-measured on the final database of run r30 (commit ``aef633e``, one ``make signoff`` from an
-empty build folder), either by our own scripts on the routed block and its views or, where the
-text says so, by sign-off. Every sign-off check of r30 passed but the record of main figures,
-which still held 1.2's power, and the read-back check of the views below passed at SS and FF.
+measured on the final database of the release run r31 (commit ``bc18800``, one ``make signoff``
+from a clean clone with an empty build folder), either by our own scripts on the routed block
+and its views or, where the text says so, by sign-off. That run ended ``SIGNOFF PASS fme: 29
+passed``, and the read-back check of the views below passed at SS and FF. Integrate r31's views.
 
 
 Changes in release 1.3
@@ -54,13 +54,13 @@ The mean insertion of 1.2 and 1.3, from the clock views (ps):
 
    * - clock, corner
      - 1.2 (r28)
-     - 1.3 (r30)
+     - 1.3 (r31)
    * - ``clk``, SS
      - 200.4
-     - 200.6
+     - 200.7
    * - ``clk``, FF
      - 126.7
-     - 126.6
+     - 126.7
    * - ``cfg_clk``, SS
      - 77.4
      - 77.8
@@ -270,7 +270,7 @@ block, for example with M8 straps north and south of it. In the chip's M9 grid, 
 origin x0 is legal when a chip VSS strap is centred at x0 + 8.32 µm.
 
 The block's static IR drop measured 0.692% on VDD and 0.608% on VSS (4.8 mV and 4.3 mV) in
-the sign-off run r30, fed at its M9 pins, with each SRAM bank at its Liberty power on the
+the sign-off run r31, fed at its M9 pins, with each SRAM bank at its Liberty power on the
 workload plus the 2 mW that the limits add, so it is an estimate. Block and chip drops add up
 and the limit is 2% per rail. The chip's grid was budgeted on release 1.2's drop (1.437% and
 1.301%), so it must keep its own drop, from its supply to the block's M9 pins, within 0.56% on
@@ -316,10 +316,10 @@ Insertion delay
 
 Each instance has its own clock trees, each from a BUFx16f root. The table gives the insertion
 delay from a sharp edge at the pin to the registers (SRAM banks aside), with propagated clocks
-and the extracted parasitics, as ``flow/timing_model.tcl`` writes it to the clock views (r30).
+and the extracted parasitics, as ``flow/timing_model.tcl`` writes it to the clock views (r31).
 Earliest and latest count the 5% OCV, and the mean is over the midpoints.
 
-.. list-table:: Insertion delay at the registers (ps), r30
+.. list-table:: Insertion delay at the registers (ps), r31
    :header-rows: 1
    :widths: 16 12 12 12 12 36
 
@@ -330,21 +330,21 @@ Earliest and latest count the 5% OCV, and the mean is over the midpoints.
      - registers
      - reference register (early to late)
    * - ``clk``, SS
-     - 164.9
-     - 200.6
-     - 233.2
+     - 165.3
+     - 200.7
+     - 233.5
      - 10,445
-     - 184.5 to 216.7
+     - 184.5 to 217.0
    * - ``clk``, FF
-     - 105.3
-     - 126.6
+     - 105.5
+     - 126.7
      - 148.4
      - 10,445
-     - 116.8 to 136.3
+     - 116.8 to 136.6
    * - ``cfg_clk``, SS
      - 62.9
      - 77.8
-     - 95.6
+     - 95.7
      - 122
      - 72.7 to 86.0
    * - ``cfg_clk``, FF
@@ -356,10 +356,10 @@ Earliest and latest count the 5% OCV, and the mean is over the midpoints.
 
 The ``clk`` registers include the 102 spare flops.
 
-With a BUFx4 driving the pin, as sign-off has it, the mean ``clk`` arrival was 227.0 ps at SS in
-the sign-off run r30, and the project's clock tree check found the latest clock pin at 270.8 ps.
-The SRAM clock pins, each behind its gate, lay 17.9 to 25.1 ps after the registers' mean at SS
-and 5.3 to 12.4 ps after it at FF.
+With a BUFx4 driving the pin, as sign-off has it, the mean ``clk`` arrival was 227.1 ps at SS in
+the sign-off run r31, and the project's clock tree check found the latest clock pin at 270.5 ps.
+The SRAM clock pins, each behind its gate, lay 17.4 to 24.6 ps after the registers' mean at SS
+and 5.1 to 12.1 ps after it at FF.
 
 The port budgets count from the reference register, so the chip balances each instance's
 ``clk`` pin as a sink whose own insertion is the block's mean: the integer search registers
@@ -370,8 +370,8 @@ two instances exchange no signals, so skew between them costs nothing inside the
 Liberty views carry the internal tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on each clock pin.
 
-The block meets its own skew target at its ports. In the sign-off run r30 every port register
-of ``clk`` lay within 22.9 ps of the mean ``clk`` arrival at SS and within 12.0 ps at FF,
+The block meets its own skew target at its ports. In the sign-off run r31 every port register
+of ``clk`` lay within 22.6 ps of the mean ``clk`` arrival at SS and within 11.9 ps at FF,
 against a limit of 50 ps. Those of ``cfg_clk`` lay within 10.3 ps at SS and 5.8 ps at FF.
 
 
@@ -411,10 +411,10 @@ name. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF in b
 
 The read-back check (below) times two instances from the Liberty views against these budgets,
 next to the block's own port slack, timed flat from the hand-off netlist, SPEF and SDC as in
-sign-off. The worst slack of each group, in ps, on the final database of r30, with the
+sign-off. The worst slack of each group, in ps, on the final database of r31, with the
 instances read from its early and late views:
 
-.. list-table:: Port slack at SS (setup and hold), block and each instance, r30
+.. list-table:: Port slack at SS (setup and hold), block and each instance, r31
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -426,19 +426,19 @@ instances read from its early and late views:
      - pipe 0
      - pipe 1
    * - samples and vectors
-     - 307.1
-     - 304.2
-     - 304.2
+     - 305.0
+     - 302.1
+     - 302.1
      - 41.1
      - 34.3
      - 34.3
    * - results
      - 272.7
-     - 273.4
-     - 273.4
-     - 99.0
-     - 98.2
-     - 98.2
+     - 273.5
+     - 273.5
+     - 99.2
+     - 98.4
+     - 98.4
    * - register port in
      - 1824.0
      - 1819.8
@@ -454,19 +454,19 @@ instances read from its early and late views:
      - 117.5
      - 117.5
    * - scan, chains 0 to 15, in
-     - 473.8
-     - 471.8
-     - 471.8
-     - 23.1
-     - 19.0
-     - 19.0
+     - 474.0
+     - 472.1
+     - 472.1
+     - 22.8
+     - 18.7
+     - 18.7
    * - scan, chains 0 to 15, out
      - 409.2
      - 410.0
      - 410.0
-     - 83.3
-     - 82.6
-     - 82.6
+     - 83.5
+     - 82.8
+     - 82.8
    * - scan, chain 16, in
      - 2649.9
      - 2647.4
@@ -482,7 +482,7 @@ instances read from its early and late views:
      - 158.8
      - 158.8
 
-.. list-table:: Port slack at FF (setup and hold), block and each instance, r30
+.. list-table:: Port slack at FF (setup and hold), block and each instance, r31
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -494,19 +494,19 @@ instances read from its early and late views:
      - pipe 0
      - pipe 1
    * - samples and vectors
-     - 439.2
-     - 438.3
-     - 438.3
-     - 9.5
-     - 7.5
-     - 7.5
+     - 439.1
+     - 438.1
+     - 438.1
+     - 9.7
+     - 7.6
+     - 7.6
    * - results
-     - 374.9
-     - 375.8
-     - 375.8
-     - 44.6
-     - 43.8
-     - 43.8
+     - 375.0
+     - 375.9
+     - 375.9
+     - 44.7
+     - 44.0
+     - 44.0
    * - register port in
      - 1896.8
      - 1894.7
@@ -522,19 +522,19 @@ instances read from its early and late views:
      - 55.1
      - 55.1
    * - scan, chains 0 to 15, in
-     - 550.7
-     - 549.6
-     - 549.6
-     - 11.5
-     - 9.5
-     - 9.5
+     - 550.6
+     - 549.4
+     - 549.4
+     - 10.0
+     - 7.9
+     - 7.9
    * - scan, chains 0 to 15, out
-     - 535.6
-     - 536.2
-     - 536.2
-     - 41.8
-     - 41.1
-     - 41.1
+     - 535.7
+     - 536.5
+     - 536.5
+     - 41.9
+     - 41.3
+     - 41.3
    * - scan, chain 16, in
      - 2709.3
      - 2708.1
@@ -554,7 +554,7 @@ The block meets every budget at both corners, and the views agree with it within
 the read-back check. At the inputs they read up to 6.8 ps pessimistic (samples and vectors,
 hold at SS). At the outputs they read up to 0.9 ps optimistic for setup (results at FF) and up
 to 0.8 ps pessimistic for hold. The smallest hold margins of the block are at FF on the samples
-and vectors (9.5 ps), the scan inputs of both kinds (11.5 and 11.6 ps) and the register port
+and vectors (9.7 ps), the scan inputs of both kinds (10.0 and 11.6 ps) and the register port
 inputs (12.5 ps), so the chip must not deliver these earlier than its budget says.
 
 
@@ -645,7 +645,7 @@ change inside a hard macro.
 Power
 -----
 
-The block took 45.9 mW at TT on the sustained workload of the testbench in the sign-off run r30,
+The block took 45.9 mW at TT on the sustained workload of the testbench in the sign-off run r31,
 of which 19.7 mW is in the six SRAM banks (12 mW of it the 2 mW a bank that the limits add).
 Release 1.2 took 72.4 mW. It is an estimate, because the banks have a typical-only model. Two
 instances take about 92 mW, about 131 mA at 0.7 V.

@@ -795,10 +795,10 @@ its frozen RTL, with the result data compared while ``result_valid`` is set.
 and its grid budget rests on the block's IR drop. So the mean insertion of ``clk`` and
 ``cfg_clk`` at SS and FF must stay within 5 ps of 1.2's (200.4 and 126.7 ps for ``clk``, 77.4 and
 51.0 ps for ``cfg_clk``, from the 1.2 clock views), and the IR drop on each rail must be no higher
-than 1.2's (VDD 1.44%, VSS 1.30%). Run r30 gave 200.6, 126.6, 77.8 and 51.4 ps, and 0.69% and
-0.61%. ``tests/abstract/check.py`` holds the LEF to 1.2's die, pin
+than 1.2's (VDD 1.44%, VSS 1.30%). The release run r31 gave 200.7, 126.7, 77.8 and 51.4 ps, and 0.69%
+and 0.61%. ``tests/abstract/check.py`` holds the LEF to 1.2's die, pin
 table and pin plan as committed at ``b0b5959``. The target for power on the workload at TT is at
-most 50.0 mW, a goal in ``signoff/fme.toml``; r30 took 45.9 mW, of which the SRAM clock pins
+most 50.0 mW, a goal in ``signoff/fme.toml``; r31 took 45.9 mW, of which the SRAM clock pins
 6.9 mW.
 
 Verification
@@ -856,11 +856,11 @@ an edge exactly in the cycles whose enable or ``scan_en`` is high.
 
 ``tests/mutants/run.sh`` makes the project's own mutants, each in a scratch copy of the RTL: the
 ten of release 1.2 on the CLAMPED and REVISION lines, which the sign-off draw does not reach, and
-eleven on the gating (each SRAM gate's enable tied high, the two gates swapped, each gate dropped
+twelve on the gating (each SRAM gate's enable tied high, the two gates swapped, each gate dropped
 from its pin, the gate's SE dropped, the delay line's gate enable and each new ``fme_decide``
-gate's enable tied high). A mutant that ties an enable high changes only power, so only the unit
-bench or the activity checker can kill it. Every one is killed (377 s beside a place-and-route
-run).
+gate's enable tied high, and the delay line's ``|delay_valid`` term stuck at 1, as sign-off's
+surviving mutant has it). A mutant that ties an enable high changes only power, so only the unit
+bench or the activity checker can kill it. Every one is killed (471 s beside a sign-off run).
 
 The mutant draw of sign-off catches 28 of 30 over all modules and 18 of 20 in control logic
 (commit ``86c157a``, the frozen RTL). Four mutants survive, and none of them changes a port

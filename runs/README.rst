@@ -394,3 +394,16 @@ working tree while the engine was still being written; its unit boundaries and s
      - 0, drc passed
      - 10,792
      - `r30_flow <r30_flow.rst>`_
+   * - r31
+     - bc18800, clean clone
+     - release 1.3 run: one ``make signoff`` from a clean checkout; SIGNOFF PASS fme (29), every project check and
+       the abstract check pass; 45.93 mW, mean insertion within 0.4 ps of 1.2, IR 0.69% / 0.61%
+     - 2
+     - 74,855
+     - +30.3
+     - 0
+     - +9.7
+     - 0
+     - 0, drc passed
+     - 10,792
+     - `r31_release <r31_release.rst>`_
