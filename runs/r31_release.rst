@@ -50,7 +50,9 @@ Verdict
     abstract self-test: die_taller fails the check as it should:   die height 123.168 um, release 1.2 123.120 um
 
 ``make signoff`` exited 0 after 1 h 55 min (``real 114m42.675s``). The goal on ``power_mw`` (at
-most 50.0) passed with 45.93 mW.
+most 50.0) passed with 45.93 mW. ``signoff run signoff/fme.toml --release -j 12 --out
+build/signoff/fme_release`` on the same layout, with the release bars and nothing open, also
+ended ``SIGNOFF PASS fme: 29 passed`` in 17.0 min.
 
 Sign-off's mutant draw caught 28 of 30 and 18 of 20, as in 1.2, with the same survivors. One of
 them holds a lane's delay line gate enable at 1 (``'|delay_valid' stuck at 1`` in
