@@ -287,10 +287,10 @@ is the value of MB_COUNT, which then increments by one modulo 65536.
 
 Note that the 80-cycle rule looks only at the previous ``smp_last``, so a chain of short
 macroblocks loses every frame in it. For example, with ``smp_last`` at cycles 0 (the first after a
-reset, accepted), 50 and 120 (both lost) and 400, the last one is 280 cycles after its predecessor and
-makes a frame. It is accepted if it brought 80 sample and 5 vector beats after cycle 120,
-since it is 400 cycles after the last accepted one. Its frame carries LOST = 1 and sequence
-number 3.
+reset, accepted), 50 and 120 (both lost) and 700, the last one is 580 cycles after its
+predecessor and makes a frame. It is accepted if it brought 80 sample and 5 vector beats after
+cycle 120, since it is 700 cycles after the last accepted one, which is at least ``I`` for
+every ``LANES``. Its frame carries LOST = 1 and sequence number 3.
 
 
 Result frames
@@ -419,8 +419,9 @@ prediction is window rows and columns 2 to 9.
   ``v_eff = v_mb``.
 * A window: ``col0 = 6 + 8*bx + (v_b.x - v_mb.x) / 4`` and
   ``row0 = 6 + 8*by + (v_b.y - v_mb.y) / 4``, each then clamped to 0 to 20. The division is
-  exact because the fraction bits are zero. ``v_eff = v_mb + 4 * (col0 - 6 - 8*bx,
-  row0 - 6 - 8*by)``, which equals ``v_b`` when nothing was clamped.
+  exact because the fraction bits are zero. The differences are taken in 17 bits, so they
+  never wrap. ``v_eff = v_mb + 4 * (col0 - 6 - 8*bx, row0 - 6 - 8*by)``, which equals
+  ``v_b`` when nothing was clamped.
 
 Window sample ``W(r, c)`` is patch sample ``(row0 + r, col0 + c)``, with r and c from 0 to 11.
 In mode 3, CLAMP is set when the clamp changed ``row0`` or ``col0`` of any of the four A
@@ -497,9 +498,10 @@ SATD
 ~~~~
 
 The difference ``D(y, x) = source(8*by + y, 8*bx + x) - P(y, x)`` is split into four 4x4
-sub-blocks. For each, ``T = H * D * H`` with ``H`` the 4x4 Hadamard matrix of entries +1 and -1,
-without normalization, and ``SATD4`` is the sum of ``|T|`` over its 16 entries. The SATD of the
-candidate is the sum of the four ``SATD4``, which can reach 18 bits.
+sub-blocks. For each, ``T = H * D * H`` with ``H`` the Sylvester Hadamard matrix, with rows
+(1, 1, 1, 1), (1, -1, 1, -1), (1, 1, -1, -1) and (1, -1, -1, 1), without normalization, and
+``SATD4`` is the sum of ``|T|`` over its 16 entries. The SATD of the candidate is the sum of
+the four ``SATD4``, which can reach 18 bits.
 
 Rate
 ~~~~
@@ -552,7 +554,9 @@ Modes 0 to 2 skip the 4MV search, but the schedule and ``LAT`` do not change.
 Register port
 -------------
 
-Each access is a four-phase handshake on ``cfg_clk``:
+Each access is a four-phase handshake on ``cfg_clk``. The clock may stop between and within
+accesses, and an access completes when it runs again. It must run while ``cfg_rst_n`` is low,
+and at power-up as given in `Resets`_.
 
 1. The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and
    holds all four until it sees ``cfg_ack``.
@@ -564,8 +568,10 @@ Each access is a four-phase handshake on ``cfg_clk``:
    acknowledge. A master that holds ``cfg_req`` high gets no second acknowledge.
 
 ``cfg_ack`` is never high without a request. The number of cycles from ``cfg_req`` to
-``cfg_ack`` is not fixed, because each access crosses into ``clk`` and back. The shortest legal
-sequence of two accesses looks like this:
+``cfg_ack`` is not fixed, because each access crosses into ``clk`` and back. At the rated clocks
+``cfg_ack`` rises within 6 ``cfg_clk`` cycles of the first ``cfg_clk`` edge that samples
+``cfg_req`` high, with both domains out of reset. The shortest legal sequence of two accesses
+looks like this:
 
 =============  ====  =====  ====  =====  ====
 ``cfg_clk``    k-1   k      k+1   k+2    k+3
@@ -677,8 +683,11 @@ set by a ``clk`` edge, and a read whose ``clk`` cycle follows that edge sees it:
   high, which is beat 0 of a frame whose macroblock was accepted in mode 3 with an A window
   clamped. An error frame has CLAMP = 0, so it never sets CLAMPED.
 
+MB_COUNT, ACTIVE and PENDING change at the end of cycle ``t(n) + 2`` of each ``smp_last``.
+
 Software can read STATUS once per picture to learn whether any vector of the picture came from
-a clamped window, without watching every result frame.
+a clamped window, without watching every result frame. Software reads STATUS and clears CLAMPED
+after the frame of the picture's last macroblock and before that of the next picture's first.
 
 ID holds fixed values and reads 0x00000102 in this release. LANES in bits 7:0 is the number of
 candidate lanes and sets the interval ``I`` (2 in this design). REVISION in bits 15:8 numbers
@@ -702,12 +711,12 @@ Settings banks and picture switching
 There are two settings banks. Each macroblock takes its bank at its ``smp_last`` and keeps it
 to the end, so software prepares the next picture's settings in the idle bank while the current
 picture runs. The bank that ACTIVE does not name is the idle bank. A bank is in use from the
-accepted ``smp_last`` of a macroblock that takes it until the last beat of that macroblock's
-frame. IDLE_BUSY is 1 while the idle bank is in use.
+end of cycle ``t(n) + 2`` of the accepted ``smp_last`` of a macroblock that takes it to the end
+of cycle ``t(n) + LAT + 2``. IDLE_BUSY is 1 while the idle bank is in use.
 
 The normal sequence for a new picture is:
 
-1. If IDLE_BUSY is 1, wait until it reads 0.
+1. If PENDING or IDLE_BUSY is 1, wait until both read 0.
 2. Write CTRL, LAMBDA and TABLE0 to TABLE3 of the idle bank.
 3. Write SWITCH_SEQ with the sequence number of the new picture's first macroblock.
 4. Check STATUS. PENDING = 1 means the switch is armed, and LATE = 1 means the target had
@@ -732,8 +741,9 @@ SWITCH_SEQ = 100 made while macroblock 100 arrives, either the write is first, t
 armed and matches macroblock 100, or the ``smp_last`` is first, MB_COUNT becomes 101 and the
 write sets LATE. Software that finds LATE set chooses a later macroblock and writes again.
 
-A write to any register of a bank that a macroblock in flight uses gives undefined results for
-that macroblock only. This includes writing the idle bank after SWITCH_SEQ has armed a switch
+A write to any register of a bank that a macroblock in flight uses gives that macroblock
+undefined vectors, costs, DEC4MV and CLAMP. Its frame still leaves at ``t(n) + LAT`` with its
+other status bits. This includes writing the idle bank after SWITCH_SEQ has armed a switch
 to it. Bank 0 is active after reset, and it may be written freely before the first macroblock
 is sent.
 
@@ -755,25 +765,30 @@ own domain. No port accepts a transfer while the logic behind it is in reset.
      - 16 ``clk`` cycles
      - The engine, both settings banks, STATUS, MB_COUNT and SWITCH_SEQ return to their reset
        values. Macroblocks in flight are dropped and get no frame. Sample and vector beats are
-       ignored while ``rst_n`` is low, and may be ignored in the first three ``clk`` cycles
+       ignored while ``rst_n`` is low, and are ignored at the first two rising ``clk`` edges
        after it rises.
        A register request raised during the reset is acknowledged after the reset ends, and
        its write then takes effect.
    * - ``cfg_rst_n`` alone
      - 4 ``cfg_clk`` cycles
-     - Any request is withdrawn and ``cfg_ack`` stays low. A write in flight is applied or not,
-       and the order is free. A read in flight is lost. A ``cfg_req`` still held when the reset
-       ends is taken as a new access. The settings, STATUS, MB_COUNT and the streams are not
-       affected.
+     - The reset acts at the third ``cfg_clk`` edge at which the pin is low. Before that edge an
+       access in flight may still be acknowledged, with its write applied and its read data
+       valid. From that edge ``cfg_ack`` stays low and any request is withdrawn. A withdrawn
+       write is applied or not, and the order is free. A withdrawn read is lost. A ``cfg_req``
+       that is high when the reset ends, whenever it was raised, is taken as a new access. The
+       settings, STATUS, MB_COUNT, SWITCH_SEQ and the streams are not affected. At power-up
+       ``cfg_ack`` and ``cfg_rdata`` are undefined until the port's reset acts.
    * - both
      - both minimums
-     - Everything above. The two resets may be released in either order.
+     - Everything above. The two resets may be released in either order. At power-up,
+       ``rst_n`` rises only after ``cfg_clk`` has had three rising edges with ``cfg_rst_n``
+       low.
 
 The first transfer after a reset:
 
-* Beats sampled at the first three rising ``clk`` edges at which ``rst_n`` is high may be
-  ignored, and beats from the fourth edge on are taken. Beats are counted for framing from
-  that edge, so a macroblock whose first beats came earlier ends with FRAMING.
+* Beats sampled at the first two rising ``clk`` edges at which ``rst_n`` is high are ignored,
+  and beats from the third edge on are taken. Beats are counted for framing from that edge, so
+  a macroblock whose first beats came earlier ends with FRAMING.
 * A register request may be raised in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises.
   The block holds it until both domains are out of reset.
 * The first ``smp_last`` after ``rst_n`` has no previous one, so it is neither LOST nor
@@ -784,9 +799,9 @@ Result frames and ``rst_n``. ``res_valid`` goes low within four ``clk`` cycles a
 frame that was being sent may be cut after any beat. The receiver discards a frame of fewer than
 four beats. A frame that completes its four beats is valid.
 
-Register accesses and ``rst_n``. An access whose request was raised before ``rst_n`` fell and
-whose ``cfg_ack`` comes after it may be acknowledged during the reset, with its write lost and
-its read data undefined. Software repeats such an access after the reset.
+Register accesses and ``rst_n``. An access open when ``rst_n`` falls may be acknowledged during
+or after the reset, with its write lost or applied and its read data undefined. Software
+repeats such an access after the reset.
 
 
 Where requests meet
@@ -819,7 +834,8 @@ and what happens.
        cycle 101 and FRAMING at the end of cycle 102, so a read of cycle 102 shows CLAMPED
        without FRAMING, and a W1C write of both in that cycle leaves FRAMING set
    * - a write to a bank used by a macroblock in flight
-     - undefined results for that macroblock only
+     - gives that macroblock undefined vectors, costs, DEC4MV and CLAMP. Its frame still leaves
+       at ``t(n) + LAT`` with its other status bits
    * - a write to a read-only field, a reserved bit or an unused address
      - ignored and acknowledged
    * - a new ``cfg_req`` before the block has sampled ``cfg_req`` low after the last
@@ -827,10 +843,11 @@ and what happens.
      - not taken, no second acknowledge
    * - a register access and ``rst_n``
      - a request raised during the reset is acknowledged after it, and its write takes effect.
-       One in flight when ``rst_n`` falls may be acknowledged during the reset with its write
-       lost
+       One open when ``rst_n`` falls may be acknowledged during or after the reset, with its
+       write lost or applied and its read data undefined
    * - a register access and ``cfg_rst_n``
-     - withdrawn. A write in flight is applied or not, order free
+     - withdrawn, unless it is acknowledged before the reset acts. A withdrawn write is applied
+       or not, order free
    * - release of ``rst_n`` and ``cfg_rst_n``
      - either order, same result
    * - a vector beat in the cycle of an ``smp_last``
