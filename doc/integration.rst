@@ -305,11 +305,15 @@ Clocks and resets
      - reset of the ``cfg_clk`` domain, synchronized inside
 
 The effect of each reset and the derivation of its minimum length are in the interface
-specification. The two resets may be released in either order and need no timing against
-their clocks. Inside the block each goes to its synchronizer within 1.0 ns.
+specification. The two resets may be released in either order. At power-up, ``rst_n`` rises
+only after ``cfg_clk`` has had three rising edges with ``cfg_rst_n`` low. Apart from that rule
+the resets need no timing against their clocks. Inside the block each goes to its synchronizer
+within 1.0 ns.
 
 ``cfg_clk`` is asynchronous to ``clk``. The register port crosses between the two inside the
-block, so the chip needs no relation between them and may take ``cfg_clk`` from any source.
+block, so the chip needs no relation between them. ``cfg_clk`` may come from any source that
+runs while ``cfg_rst_n`` is low and meets the power-up rule, so a clock from a PLL that locks
+after ``rst_n`` rises does not qualify.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -320,10 +320,10 @@ handshake and cross as qualified data. Their paths are bounded with ``set_max_de
 with ``-ignore_clock_latency`` and have ``set_false_path -hold``. One ``clk`` period is enough,
 because the data are captured only after the request has passed two more flops.
 
-Each reset pin goes through its own ``fme_reset_sync`` and is used synchronously, asserted
-while the pin is low and released two to three cycles after it rises. There are no
-asynchronous resets, because no ASAP7 scan flop has one. Datapath flops have no reset. Valids
-and control state do.
+Each reset pin goes through its own ``fme_reset_sync`` and is used synchronously. The
+synchronizer delays both edges, so each reset acts at the third edge of its clock at which the
+pin is low and ends at the third at which it is high. There are no asynchronous resets,
+because no ASAP7 scan flop has one. Datapath flops have no reset. Valids and control state do.
 
 The minimum reset lengths in the interface specification are derived as follows.
 
@@ -346,6 +346,12 @@ The minimum reset lengths in the interface specification are derived as follows.
        level and ``cfg_ack``. The ``clk`` side sees the request low within three ``clk``
        cycles and drops its acknowledge well before the port side leaves reset
      - 3 + 1, so 4 ``cfg_clk``
+   * - power-up order
+     - the ``clk`` side takes the request level and the held request from the port side, and
+       both are random at power-up until the port side's reset has acted. If ``rst_n`` ended
+       first, the ``clk`` side could carry out a random write, so ``rst_n`` rises only after
+       the port side's reset has acted
+     - 3 ``cfg_clk`` rising edges with ``cfg_rst_n`` low before ``rst_n`` rises
 
 Clock gating uses the ICG cell behind ``fme_clock_gate``, with SE from ``scan_en``. The schedule
 enables the lanes and SATD units only in steps that are evaluated, so they rest during the A
