@@ -822,11 +822,11 @@ module fme_tb;
   always @(negedge cfg_clk) begin
     if (cfg_ack && cfg_monitor_on) begin
       if (ack_before) fail("cfg_ack high for more than one cfg_clk cycle");
-      else if (cfg_reset_cycles > 3) fail("cfg_ack high while cfg_rst_n is low");
+      else if (cfg_reset_cycles > 2) fail("cfg_ack high while cfg_rst_n is low");
       else if (!request_open) fail("cfg_ack without an open request");
       request_open = 1'b0;
     end
-    if (cfg_reset_cycles > 3) request_open = 1'b0;
+    if (cfg_reset_cycles > 2) request_open = 1'b0;
     ack_before = cfg_ack;
   end
 
