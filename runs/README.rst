@@ -407,3 +407,16 @@ working tree while the engine was still being written; its unit boundaries and s
      - 0, drc passed
      - 10,792
      - `r31_release <r31_release.rst>`_
+   * - r32
+     - 94d9ba0
+     - the tightened locked testbench (``cfg_ack`` failed from the third ``cfg_clk`` edge of ``cfg_rst_n``) on the
+       release 1.3 RTL: lock, bench 13 of 13 and coverage pass; a three-flop ``cfg_clk`` synchronizer fails it
+     - 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r32_bench <r32_bench.rst>`_
